@@ -5,6 +5,10 @@ RESULTS = $(WORK_HOME)/results/asap7/brazos_swm/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/brazos_swm/$(FLOW_VARIANT)
 OBJECTS = $(WORK_HOME)/objects/asap7/brazos_swm/$(FLOW_VARIANT)
 
+# Sources take the date of their content (flow/restamp.py), so that a new
+# checkout beside an old build reruns only the stages whose inputs changed.
+RESTAMP := $(shell mkdir -p build && python3 flow/restamp.py build/restamp.json rtl constraints flow)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME)
 
@@ -36,6 +40,14 @@ picture: place
 
 cts: place $(RESULTS)/4_1_cts.odb
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_2_shift_hold.done
+
+# Hold repair with the shift constraints (flow/shift_hold.tcl) turns
+# 4_1_cts.odb into the 4_cts.odb that global routing reads.
+$(RESULTS)/4_2_shift_hold.done: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/brazos_swm_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test $(RESULTS)/4_cts.odb -nt $(RESULTS)/4_1_cts.odb
+	touch $@
 
 picture-cts: cts
 	rm -f $(RESULTS)/4_cts.odb.def

@@ -268,8 +268,9 @@ foreach item $items {
 # The tree is timed at the slow corner, and each leaf that delivers the clock
 # more than 25 ps ahead of the latest takes the next smaller buffer, for up to
 # three rounds. This narrows the spread without adding to the insertion delay.
-# A leaf whose output then slews past 70 ps at the slow corner (about 55 ps at
-# TT, against the 60 ps allowed at clock pins) keeps its earlier buffer.
+# A leaf whose output then slews past 60 ps at the slow corner (about 47 ps at
+# TT, against the 60 ps allowed at clock pins) keeps its earlier buffer. At
+# 70 ps ten gain-lane clock pins read 68 ps at TT after routing (runs/r06).
 proc leaf_arrival {leaf} {
   set latest 0
   set vertex [lindex [[get_pins [$leaf getName]/Y] vertices] 0]
@@ -314,7 +315,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set kept 0
   foreach change $resized {
     lassign $change leaf master
-    if {[get_property [get_pins [$leaf getName]/Y] slew_max] > 70} {
+    if {[get_property [get_pins [$leaf getName]/Y] slew_max] > 60} {
       $leaf swapMaster [$db findMaster $master]
       set leaf_buffers [lsearch -all -inline -exact -not $leaf_buffers $leaf]
       incr kept

@@ -80,8 +80,16 @@ export SWM_FLOW_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -clk_nets clk_core -sink_clustering_enable \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# The routed layout read 1 fs short of hold at FF with a margin of 10 ps
+# (runs/r06), so the margin is 20.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Hold in the scan shift mode
+# flow/shift_hold.tcl reads the tree-built database with the shift
+# constraints and repairs hold there too (see its header).
+export SWM_SHIFT_SDC = $(PROJECT_DIR)/constraints/brazos_swm_shift.sdc
+export SWM_SHIFT_HOLD_MARGIN = 20
 
 # Routing
 # The trunk and the levels of the tree above the leaves go on M5 and M6.
