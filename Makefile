@@ -44,7 +44,7 @@ cts: place $(RESULTS)/4_1_cts.odb
 
 # Hold repair with the shift constraints (flow/shift_hold.tcl) turns
 # 4_1_cts.odb into the 4_cts.odb that global routing reads.
-$(RESULTS)/4_2_shift_hold.done: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/brazos_swm_shift.sdc
+$(RESULTS)/4_2_shift_hold.done: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl flow/legalize.tcl constraints/brazos_swm_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	test $(RESULTS)/4_cts.odb -nt $(RESULTS)/4_1_cts.odb
 	touch $@
@@ -98,7 +98,7 @@ $(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/scan_swap.tcl
 $(RESULTS)/3_4_place_resized.odb: flow/scan_stitch.tcl flow/scan_ports.sdc
 	rm -f $@
 
-$(RESULTS)/4_1_cts.odb: flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_ports.sdc
+$(RESULTS)/4_1_cts.odb: flow/clock_tree.tcl flow/clock_repair.tcl flow/legalize.tcl flow/scan_ports.sdc
 	rm -f $@
 
 clean-synth:

@@ -301,7 +301,8 @@ south edge, and ``clk_core`` sits at the southwest corner, where the chip's
 clock spine taps this tile.
 
 Signals use M1 to M7. The supply has followpin rails on M1 and M2, straps on M5
-and M6, and a mesh on M8 and M9 that carries the block's supply pins.
+(5.4 um pitch), M6 (5.4 um) and M7 (10.8 um), and a mesh on M8 and M9 at
+10.8 um that carries the block's supply pins on M9.
 
 Clock tree
 ----------
@@ -327,6 +328,16 @@ registers and the 36 macro clock pins together.
    * - skew, SRAM clock pins included, the specification's limit
      - 80
 
+Insertion delay is the arrival of the rising edge of ``clk_core`` at a
+register or SRAM clock pin, counted from the clock port, and skew is the spread
+of those arrivals over all of the pins: the latest less the earliest. Each
+arrival is taken midway between the early and the late arrival of the timing
+analysis, so that the 5% derates, which are a margin of the analysis rather
+than a property of the tree, cancel. ``tests/clock`` measures both at SS, TT
+and FF with the extracted parasitics. Sign-off also prints a ``clock_skew``
+figure; it matches the spread of the derated early and late arrivals, which is
+larger, and it is not the figure held to the 80 ps limit.
+
 Timing budget
 -------------
 
@@ -339,6 +350,15 @@ clock-to-output, derated, then a half or page select into a register) and the
 12 x W multiply of gain stage 1. Sample inputs arrive 356 ps into the cycle and
 go straight into the input registers and the slot counter. Sample outputs leave
 from the output registers with 400 ps of the cycle taken outside.
+
+The flow times the ``func`` mode, with ``scan_en`` left free so that repair
+also sees the shift paths between scan flops. Two kinds of shift path are not
+in that mode: in ``shift`` the APB registers run on ``clk_core`` through the
+clock mux, later than the mean register arrival that the port budgets count
+from, and ``presetn`` and ``rst_core_n`` reach registers around the
+synchronizers. After the tree, ``flow/shift_hold.tcl`` therefore reads the
+database with the shift constraints alone and repairs hold there, with the same
+20 ps margin as the functional repair.
 
 Power and IR drop
 -----------------

@@ -9,12 +9,8 @@ report_clock_skew
 
 # Timing repair at both corners
 repair_timing_helper
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] legalize.tcl]
+legalize_repaired_cells
 
 estimate_parasitics -placement
 report_tns

@@ -23,12 +23,8 @@ report_tns -min
 
 repair_timing -hold -hold_margin $::env(SWM_SHIFT_HOLD_MARGIN) -verbose
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] legalize.tcl]
+legalize_repaired_cells
 
 estimate_parasitics -placement
 puts "Shift mode after repair"

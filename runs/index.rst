@@ -75,6 +75,17 @@ cells that chain stitching removes.
      - 0
      - 47,315
      - 24,312
+   * - `r07 <r07_full_signoff.rst>`_
+     - 088da5b
+     - 9
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +30.4
+     - 0
+     - +9.7 (func FF), +9.6 (shift FF)
+     - 0
+     - 0
+     - 51,229
+     - 24,312
 
 Function runs on the RTL:
 

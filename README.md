@@ -8,42 +8,37 @@ gain to every output slot. A two-page map in four single-port macros, loaded
 over APB, sets the switching and the gains. The block is one flat level on
 ASAP7, clocked at 1.125 GHz (889 ps), with COEF_WIDTH = 9.
 
-![Routed layout, run r05](runs/r05_routed.png)
+![Routed layout, run r07](runs/r07_routed.png)
 
 ## Targets
 
-Figures come from the RTL at commit 21e6fd5 (unchanged since), run r02 for the
-placed layout and run r05 for the routed layout, which sign-off judged with
-extracted parasitics in the timing, layout and logic groups. The design is not
-signed off: gate simulation, DRC and LVS have not been run, and the misses in
-signoff/pending remain.
+Figures come from run r07 (commit 088da5b), which the whole sign-off judged
+with SIGNOFF PASS, and from the project's own scripts on the same database.
+Power, IR drop and the timing of macro paths rest on the typical-only SRAM
+views, with the macros at the specified 3, 5 and 1 mW, and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps | +18.8 ps slack after routing (sign-off, func SS) | r05 |
-| hold in `func` at SS, TT and FF | met | +15.2, +8.7, +0.9 ps | r05 |
-| setup and hold in `shift` | met | setup +1,941 ps, hold -92.8 ps at the APB ports (open) | r05 |
-| clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 300.9 and 55.9 ps at SS, 192.3 and 36.1 ps at FF | r05, `make clock-tree` |
-| SLVT share of cells | at most 32% | 21.7% in the routed layout | r05 |
-| static IR drop per rail | at most 2% | 2.31% on VDD (open), power 96.1 mW with 60.3 mW of macros | r05 |
+| clock, setup at SS with 5% OCV | 889 ps | +30.4 ps slack after routing | r07, sign-off |
+| hold in `func` at SS, TT and FF | met | +29.4, +19.5, +9.7 ps | r07, sign-off |
+| setup and hold in `shift` | met | setup +1,783 ps; hold +9.7 ps and removal +9.6 ps at FF | r07, sign-off |
+| clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 309.8 and 62.8 ps at SS, 233.7 and 43.5 at TT, 192.2 and 34.5 at FF | r07, `make clock-tree` |
+| SLVT share of cells | at most 32% | 20.1% | r07, `tests/layout/cell_mix.py` |
+| static IR drop per rail | at most 2% | 1.42% on VDD, 1.36% on VSS, at 97.5 mW with 60.3 mW of macros | r07, sign-off |
 | input-stage read to output-stage write, every bank pair | at most 5 cycles | 4 for all 64 pairs | `make dprobe` |
 | port-to-port latency | 128 to 142, identical | 137 in every run and sample | bench |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
-| starting utilization and aspect | 52%, about 1.4:1 | 52.5%, 1.40:1 (core 184.518 x 131.760 um) | r02 |
-| size | about 50,000 placed cells | 47,112 in the routed layout, taps and fill excluded | r05 |
-| coverage, lines and branches | 90% | passes | `make sources` |
-| mutants caught | 26 of 30, 14 of 20 in control | passes, one survivor | r03 |
+| starting utilization and aspect | 52%, about 1.4:1 | 52.5%, 1.40:1 (core 184.518 x 131.760 um); 55.0% after routing | r02, r07 |
+| size | about 50,000 placed cells | 51,229, taps and fill excluded | r07 |
+| coverage, lines and branches | 90% | 100% and 100% | r07, sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | r07, sign-off |
+| DRC and LVS | no error beyond a stock block's | pass; DRC on 54 of 266 windows, as the command samples | r07, sign-off |
 
-Closed: the specification (doc/interface.rst), the plan and its review table,
-the reference model and its cases, the RTL at full size, the self-checking
-bench with eleven runs, constraints for both modes, the flow on the designed
-floorplan with its power grid, taps and 16 stitched scan chains, the designed
-clock tree, routing to GDS with no router violations, and the project's own
-scripts (bank-pair probe, four-state reset run, scan shift, cell mix,
-floorplan, placed-database and reset-tree checks, clock insertion and skew).
-Open: hold in shift at the APB ports, IR drop on VDD, the hold margin at FF
-and clock-pin slew at TT on the latest route (r06), gate simulation, DRC and
-LVS, the whole sign-off in one run, and RTL freeze.
+RTL freeze: the RTL is frozen at commit 21e6fd5, unchanged since, with a die
+of 186.678 x 133.920 um (25,000 um2) and a core of 184.518 x 131.760 um
+(24,312 um2), the outline that the 52% starting utilization gave. The outline
+is fixed in `flow/outline.tcl`. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Use
 
@@ -58,7 +53,11 @@ placed-database, floorplan and reset-tree checks, the cell mix, a shift through
 all 16 chains of the placed netlist, and `signoff run --early` on the placed
 database. Each of the project's own checks is also run once on a damaged input,
 which it must reject. Stage by stage: `make synth`, `make floorplan`, `make place`,
-`make place-report`, `make picture`. Runs go to `build/`. The bench alone runs
+`make place-report`, `make picture`, `make cts`, `make grt`, `make route`,
+`make finish`, `make picture-route`. `make handoff` writes the hand-off views
+(GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) into `build/handoff`, and
+`make signoff` builds to GDS, runs the whole `signoff run` and then the
+project's scripts on the final database. Runs go to `build/`. The bench alone runs
 with `tb/run_local.sh`, and the model's cases are regenerated with
 `python3 model/gen_cases.py`.
 
@@ -74,7 +73,7 @@ pictures, and Python 3 with NumPy.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan, the interface specification and the design review table |
+| `doc/` | the plan, the interface specification, the integration notes and the design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model and the case generator |
 | `tb/` | the self-checking bench and the macro simulation models |
