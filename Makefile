@@ -200,14 +200,14 @@ check-floorplan-fault: place
 	! openroad -python -exit tests/floorplan/check_floorplan.py -- build/floorplan_bad.odb flow/config.mk
 	! PLACED_ODB=build/floorplan_bad.odb $(OPENROAD) tests/floorplan/check_placed.tcl
 
-# Full sign-off from a clean checkout: the flow to GDS, the command on every
-# check, then the project's own scripts on the final database.
+# Full sign-off from a clean checkout: the flow to GDS (with the shift hold
+# step of the cts target), the command on every check, then the project's own
+# scripts on the final database and the hand-off views.
 FINAL = $(RESULTS)/6_final.odb
 
-signoff: macro-views
-	$(ORFS) finish
+signoff: macro-views finish
 	$(SIGNOFF)
-	$(MAKE) --no-print-directory final-scripts
+	$(MAKE) --no-print-directory final-scripts handoff
 
 final-scripts:
 	python3 tests/dprobe/dprobe.py
