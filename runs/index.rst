@@ -86,6 +86,17 @@ cells that chain stitching removes.
      - 0
      - 51,229
      - 24,312
+   * - `r08 <r08_clean_rebuild.rst>`_
+     - 45162ce, clean clone
+     - 9
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +30.4
+     - 0
+     - +9.7 (func FF), +9.6 (shift FF)
+     - 0
+     - 0
+     - 51,229
+     - 24,312
 
 Function runs on the RTL:
 

@@ -14,6 +14,8 @@ ASAP7, clocked at 1.125 GHz (889 ps), with COEF_WIDTH = 9.
 
 Figures come from run r07 (commit 088da5b), which the whole sign-off judged
 with SIGNOFF PASS, and from the project's own scripts on the same database.
+`make signoff` in a clean clone of commit 45162ce rebuilt the same layout and
+figures and passed again (run r08).
 Power, IR drop and the timing of macro paths rest on the typical-only SRAM
 views, with the macros at the specified 3, 5 and 1 mW, and are estimates.
 
