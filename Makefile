@@ -55,7 +55,7 @@ picture-cts: cts
 	klayout -zz -rd lyt=$(OBJECTS)/klayout.lyt -rd def_file=$(RESULTS)/4_cts.odb.def \
 		-rd png=$(REPORTS)/4_cts.png -r flow/picture.py
 
-# Clock tree at SS, TT and FF, one session a corner, on the final database
+# Clock tree at SS, TT and FF in both modes, one session each, on the final database
 # and its parasitics unless told otherwise (CLOCK_ODB=.../4_cts.odb CLOCK_SPEF=).
 # clock-tree-fault passes only if the check fails at a skew limit of 10 ps.
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
@@ -66,7 +66,8 @@ CLOCK_CHECK = CLOCK_ODB=$(CLOCK_ODB) $(if $(wildcard $(CLOCK_SPEF)),CLOCK_SPEF=$
 .PHONY: clock-tree clock-tree-fault
 
 clock-tree:
-	status=0; for corner in SS TT FF; do CLOCK_CORNER=$$corner $(CLOCK_CHECK) || status=1; done; exit $$status
+	status=0; for mode in func shift; do for corner in SS TT FF; do \
+		CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_CHECK) || status=1; done; done; exit $$status
 
 clock-tree-fault:
 	! CLOCK_CORNER=SS CLOCK_SKEW_PS=10 $(CLOCK_CHECK)

@@ -3,7 +3,7 @@ Brazos-SWM integration notes
 
 This note is for the chip that instantiates ``brazos_swm``. The behaviour at
 the ports is specified in doc/interface.rst, and the floorplan and clocking in
-doc/plan.rst. Figures below come from run r07 (runs/r07_full_signoff.rst).
+doc/plan.rst. Figures below come from run r10 (runs/r10_mux_join.rst).
 
 Views
 -----
@@ -53,28 +53,29 @@ connects.
 Clocks
 ------
 
-.. list-table:: Clock arrival at the registers and SRAM clock pins, from the port (r07, ``tests/clock``)
+.. list-table:: Clock arrival from the port, registers and SRAM clock pins, both modes (r10)
    :header-rows: 1
 
    * - corner
      - insertion delay (ps)
      - skew (ps)
    * - SS
-     - 309.8
-     - 62.8
+     - 317.5
+     - 64.9
    * - TT
-     - 233.7
-     - 43.5
+     - 247.2
+     - 51.7
    * - FF
-     - 192.2
-     - 34.5
+     - 206.8
+     - 44.2
 
 A top tree that drives ``clk_core`` should allow for this insertion delay.
-``pclk`` reaches only the APB domain, with a mean arrival of 139 ps at SS. The two clocks are asynchronous to each other. Every path
-between them ends at a two-flop synchronizer or on a bus held stable while its
-synchronized request or acknowledge is high (doc/plan.rst, section Clocks,
-resets and crossings), so the top needs no constraint between them beyond the
-block's own maximum delay of 889 ps.
+``pclk`` reaches only the APB domain, with a mean arrival of 142 ps at SS. The
+two clocks are asynchronous to each other. Every path between them ends at a
+two-flop synchronizer or on a bus held stable while its synchronized request
+or acknowledge is high (doc/plan.rst, section Clocks, resets and crossings),
+so the top needs no constraint between them beyond the block's own maximum
+delay of 889 ps.
 
 Resets
 ------
@@ -100,7 +101,7 @@ given 2.5 ns outside the block. In functional operation ``scan_mode`` and
 Power and IR drop
 -----------------
 
-Power on the sustained workload is 97.5 mW at TT, 60.3 mW of it in the SRAM
+Power on the sustained workload is 97.8 mW at TT, 60.3 mW of it in the SRAM
 macros, which count at the specification's 3, 5 and 1 mW each. The block's own
 static drop, fed over its M9 pins with ideal supplies, is 1.42% on VDD and
 1.36% on VSS, against the specification's 2%. The drops of the top grid and the

@@ -333,10 +333,14 @@ register or SRAM clock pin, counted from the clock port, and skew is the spread
 of those arrivals over all of the pins: the latest less the earliest. Each
 arrival is taken midway between the early and the late arrival of the timing
 analysis, so that the 5% derates, which are a margin of the analysis rather
-than a property of the tree, cancel. ``tests/clock`` measures both at SS, TT
-and FF with the extracted parasitics. Sign-off also prints a ``clock_skew``
-figure; it matches the spread of the derated early and late arrivals, which is
-larger, and it is not the figure held to the 80 ps limit.
+than a property of the tree, cancel. Both limits hold in each mode. In
+``shift``, ``clk_core`` also reaches the APB registers and the reset
+synchronizers through the APB clock mux, so that mode has 84 more pins, and
+the mux's two cells make them the latest unless the mux joins the tree one
+stage higher than a clock gate. ``tests/clock`` measures both figures in both
+modes at SS, TT and FF with the extracted parasitics. Its shift-mode skew
+equals sign-off's ``clock_skew`` figure on runs r07 and r09 (82.8 and
+89.2 ps).
 
 Timing budget
 -------------

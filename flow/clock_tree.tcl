@@ -193,7 +193,7 @@ foreach trunk_net [lrange $trunk_nets 0 end-1] {
 # join the tree one stage up, since each adds a stage of its own.
 set registers {}
 set macro_pins [dict create]
-set joining [dict create 1 {} 2 {}]
+set joining [dict create 1 {} 2 {} 3 {}]
 foreach load [loads_of $root_net] {
   set inst [[lindex $load 2] getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -218,9 +218,10 @@ dict for {macro pins} $macro_pins {
 # Gated leaves
 # A gate with more than two leaves drives them through a buffer of its own
 # and joins the tree one stage higher, since an ICGx1 or the mux's AO21x1 is
-# slow on a larger load. In shift the APB flops are then as deep in the tree
-# as the others.
+# slow on a larger load.
 set gate_buffers 0
+set gates_resized 0
+set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
 foreach gate $gates {
   set gated_net [gated_net $gate]
   set gated_leaves {}
@@ -229,22 +230,35 @@ foreach gate $gates {
   }
   if {[llength $gated_leaves] > 2} {
     set gated_leaves [list [drive_group clock_gate_buffer_[incr gate_buffers] $leaf_master $gated_leaves]]
-    dict lappend joining 2 $gate_pins([$gate getName])
+    # The APB clock mux is two cells, an AND2 and an AO21, so it joins one
+    # more stage up than a gate. One stage lower, its registers took clk_core
+    # in shift 20 to 36 ps after the latest other register (runs/r07, r09).
+    set mux [expr {![string match ICG* [[$gate getMaster] getName]]}]
+    dict lappend joining [expr {$mux ? 3 : 2}] $gate_pins([$gate getName])
   } else {
+    # An ICGx1 that drives two leaves apart slewed 104 ps and reached its
+    # registers last (runs/r07), so such a gate takes the ICGx3 of the same
+    # function.
+    if {[llength $gated_leaves] == 2 && [[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+      $gate swapMaster $gate_master
+      incr gates_resized
+    }
     dict lappend joining 1 $gate_pins([$gate getName])
   }
   foreach leaf $gated_leaves {
     [lindex $leaf 2] connect $gated_net
   }
 }
-puts "Clock: $count leaf buffers, $gate_buffers gate buffers"
+puts "Clock: $count leaf buffers, $gate_buffers gate buffers, $gates_resized gates to ICGx3"
 
 # Branches
 # Each level groups the one below, with the pins that join at that level,
-# until the root can drive what is left.
+# until the root can drive what is left: up to root_fanout branches and the
+# pins that joined at the last level.
 set level 1
 set items $leaves
-while {[llength $items] > $root_fanout || [dict exists $joining $level]} {
+set joined 0
+while {[llength $items] - $joined > $root_fanout || [dict exists $joining $level]} {
   set next {}
   set count 0
   foreach group [bisect $items $branch_size] {
@@ -252,8 +266,10 @@ while {[llength $items] > $root_fanout || [dict exists $joining $level]} {
     lappend next [drive_group clock_branch_${level}_[incr count] $master $group]
   }
   puts "Clock: $count buffers at level $level"
+  set joined 0
   if {[dict exists $joining $level]} {
     lappend next {*}[dict get $joining $level]
+    set joined [llength [dict get $joining $level]]
   }
   set items $next
   incr level

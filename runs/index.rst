@@ -97,6 +97,28 @@ cells that chain stitching removes.
      - 0
      - 51,229
      - 24,312
+   * - `r09 <r09_gate_drive.rst>`_
+     - 11caf20 and the ICGx3 edit
+     - 9
+     - GDS, whole sign-off, SIGNOFF PASS; shift skew 89.2 ps
+     - +25.3
+     - 0
+     - +11.3 (func FF), +8.5 (shift FF)
+     - 0
+     - 0
+     - 51,207
+     - 24,312
+   * - `r10 <r10_mux_join.rst>`_
+     - the commit that adds this row
+     - 9
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +44.4
+     - 0
+     - +11.9 (func FF), +8.0 (shift FF)
+     - 0
+     - 0
+     - 50,760
+     - 24,312
 
 Function runs on the RTL:
 

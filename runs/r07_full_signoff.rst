@@ -125,10 +125,13 @@ passes on the RTL and on the final netlist, the scan shift passes through all
 16 chains, the clock script passes at SS, TT and FF, and the placed-database,
 floorplan, reset-tree and cell-mix checks pass.
 
-Sign-off's ``clock_skew`` figure reads 82.8 ps. It is the spread of the
-derated early and late arrivals, while the skew of the specification is
-measured by ``tests/clock`` on the arrivals without the analysis's derates
-(doc/plan.rst, section Clock tree).
+Sign-off's ``clock_skew`` figure reads 82.8 ps. This record first took it
+for the spread of the derated arrivals, which was wrong: r09 showed that it is
+the spread in the ``shift`` mode, where ``clk_core`` also reaches the APB
+registers through the clock mux (329.8 less 246.9 ps). ``tests/clock``, which
+then measured ``func`` only, now measures both modes and reads the same
+82.8 ps in ``shift`` here, over the 80 ps limit. r07 therefore missed the skew
+target in ``shift``; r10 meets it.
 
 The hand-off views were written by ``make handoff``: GDS, LEF abstract,
 Liberty at SS and FF (one session a corner), netlist, SPEF and both SDCs.

@@ -34,3 +34,7 @@ CI (``.ci/run`` in a second clean clone of the same commit, with an empty
 DRC was also run with ``--seed`` 2, 3 and 4 on the r07 database, each on
 another draw of 54 of the 266 windows; all three passed, with 32,984 to 33,870
 markers in the rules that stock blocks break too.
+
+The clock tree here is r07's, so the shift-mode skew is r07's 82.8 ps, over
+the 80 ps limit; the clock script measured ``func`` only at the time of this
+run (see r09 and r10).

@@ -1,9 +1,17 @@
-# Clock insertion delay and skew of clk_core at one corner, over every register
-# clock pin and SRAM clock pin: openroad -exit tests/clock/clock_tree.tcl with
-# CLOCK_ODB and CLOCK_CORNER (SS, TT or FF) set, and CLOCK_SPEF, CLOCK_LATENCY_PS
-# and CLOCK_SKEW_PS if wanted. Without a SPEF, wires are estimated from the
-# global routes or the placement. Prints CLOCK PASS or CLOCK FAIL.
+# Clock insertion delay and skew of clk_core at one corner in one mode, over
+# every register clock pin and SRAM clock pin that clk_core reaches in that
+# mode: openroad -exit tests/clock/clock_tree.tcl with CLOCK_ODB and
+# CLOCK_CORNER (SS, TT or FF) set, and CLOCK_MODE (func, the default, or
+# shift), CLOCK_SPEF, CLOCK_LATENCY_PS and CLOCK_SKEW_PS if wanted. In shift,
+# clk_core also reaches the APB registers and the reset synchronizers through
+# the APB clock mux. Without a SPEF, wires are estimated from the global
+# routes or the placement. Prints CLOCK PASS or CLOCK FAIL.
 set corner $::env(CLOCK_CORNER)
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "CLOCK FAIL: no mode $mode"
+  exit 1
+}
 set latency_limit [expr {[info exists ::env(CLOCK_LATENCY_PS)] ? $::env(CLOCK_LATENCY_PS) : 350.0}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 80.0}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -23,7 +31,13 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21} {
 
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/brazos_swm_func.sdc
+read_sdc constraints/brazos_swm_$mode.sdc
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, and the
+# shift mode holds scan_en at 1, so the gated registers would drop out of the
+# count. scan_en changes no clock arrival, so it is left free here.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 source flow/layer_rc.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
@@ -83,7 +97,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set all {}
 set untimed [llength [lsearch -all [dict get $groups "SRAM pins"] untimed]]
 dict set groups "SRAM pins" [lsearch -all -inline -not [dict get $groups "SRAM pins"] untimed]
-puts [format "clk_core at %s, rising edge midway between early and late arrival" $corner]
+puts [format "clk_core at %s in %s, rising edge midway between early and late arrival" $corner $mode]
 puts [format "%-10s %6s %10s %10s" group pins "min (ps)" "max (ps)"]
 dict for {group arrivals} $groups {
   lappend all {*}$arrivals

@@ -8,33 +8,37 @@ gain to every output slot. A two-page map in four single-port macros, loaded
 over APB, sets the switching and the gains. The block is one flat level on
 ASAP7, clocked at 1.125 GHz (889 ps), with COEF_WIDTH = 9.
 
-![Routed layout, run r07](runs/r07_routed.png)
+![Routed layout, run r10](runs/r10_routed.png)
 
 ## Targets
 
-Figures come from run r07 (commit 088da5b), which the whole sign-off judged
-with SIGNOFF PASS, and from the project's own scripts on the same database.
-`make signoff` in a clean clone of commit 45162ce rebuilt the same layout and
-figures and passed again (run r08).
-Power, IR drop and the timing of macro paths rest on the typical-only SRAM
-views, with the macros at the specified 3, 5 and 1 mW, and are estimates.
+Figures come from run r10, which the whole sign-off judged with SIGNOFF
+PASS, and from the project's own scripts on the same database. Power, IR drop
+and the timing of macro paths rest on the typical-only SRAM views, with the
+macros at the specified 3, 5 and 1 mW, and are estimates.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV | 889 ps | +30.4 ps slack after routing | r07, sign-off |
-| hold in `func` at SS, TT and FF | met | +29.4, +19.5, +9.7 ps | r07, sign-off |
-| setup and hold in `shift` | met | setup +1,783 ps; hold +9.7 ps and removal +9.6 ps at FF | r07, sign-off |
-| clock insertion and skew, SRAM pins included | 350 ps, 80 ps | 309.8 and 62.8 ps at SS, 233.7 and 43.5 at TT, 192.2 and 34.5 at FF | r07, `make clock-tree` |
-| SLVT share of cells | at most 32% | 20.1% | r07, `tests/layout/cell_mix.py` |
-| static IR drop per rail | at most 2% | 1.42% on VDD, 1.36% on VSS, at 97.5 mW with 60.3 mW of macros | r07, sign-off |
+| clock, setup at SS with 5% OCV | 889 ps | +44.4 ps slack after routing | r10, sign-off |
+| hold in `func` at SS, TT and FF | met | +29.0, +19.7, +11.9 ps | r10, sign-off |
+| setup and hold in `shift` | met | setup +1,843 ps; hold +10.4 ps and removal +8.0 ps at FF | r10, sign-off |
+| clock insertion and skew, SRAM pins included, both modes | 350 ps, 80 ps | 317.5 and 64.9 ps at SS, 247.2 and 51.7 at TT, 206.8 and 44.2 at FF | r10, `make clock-tree` |
+| SLVT share of cells | at most 32% | 20.3% | r10, `tests/layout/cell_mix.py` |
+| static IR drop per rail | at most 2% | 1.42% on VDD, 1.36% on VSS, at 97.8 mW with 60.3 mW of macros | r10, sign-off |
 | input-stage read to output-stage write, every bank pair | at most 5 cycles | 4 for all 64 pairs | `make dprobe` |
 | port-to-port latency | 128 to 142, identical | 137 in every run and sample | bench |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
-| starting utilization and aspect | 52%, about 1.4:1 | 52.5%, 1.40:1 (core 184.518 x 131.760 um); 55.0% after routing | r02, r07 |
-| size | about 50,000 placed cells | 51,229, taps and fill excluded | r07 |
-| coverage, lines and branches | 90% | 100% and 100% | r07, sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | r07, sign-off |
-| DRC and LVS | no error beyond a stock block's | pass; DRC on 54 of 266 windows, as the command samples | r07, sign-off |
+| starting utilization and aspect | 52%, about 1.4:1 | 52.1%, 1.40:1 (core 184.518 x 131.760 um); 54.9% after routing | r10, floorplan check and cell mix |
+| size | about 50,000 placed cells | 50,760, taps and fill excluded | r10 |
+| coverage, lines and branches | 90% | 100% and 100% | r10, sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | r10, sign-off |
+| DRC and LVS | no error beyond a stock block's | pass; DRC on 54 of 266 windows, as the command samples | r10, sign-off |
+
+Run r07 passed the whole sign-off first, but its clock spread in `shift`,
+where clk_core also reaches the APB registers through the clock mux, was
+82.8 ps; the project's clock script measured `func` only until r09, and r10
+fixed the tree. `make signoff` in a clean clone rebuilt r07's layout exactly
+(r08).
 
 RTL freeze: the RTL is frozen at commit 21e6fd5, unchanged since, with a die
 of 186.678 x 133.920 um (25,000 um2) and a core of 184.518 x 131.760 um
