@@ -109,7 +109,18 @@ cells that chain stitching removes.
      - 51,207
      - 24,312
    * - `r10 <r10_mux_join.rst>`_
-     - the commit that adds this row
+     - 8c19af1
+     - 9
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +44.4
+     - 0
+     - +11.9 (func FF), +8.0 (shift FF)
+     - 0
+     - 0
+     - 50,760
+     - 24,312
+   * - `r11 <r11_clean_rebuild.rst>`_
+     - 8c19af1, clean clone
      - 9
      - GDS, whole sign-off, SIGNOFF PASS
      - +44.4

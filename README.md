@@ -12,8 +12,10 @@ ASAP7, clocked at 1.125 GHz (889 ps), with COEF_WIDTH = 9.
 
 ## Targets
 
-Figures come from run r10, which the whole sign-off judged with SIGNOFF
-PASS, and from the project's own scripts on the same database. Power, IR drop
+Figures come from run r10 (commit 8c19af1), which the whole sign-off judged
+with SIGNOFF PASS, and from the project's own scripts on the same database.
+`make signoff` in a clean clone of that commit rebuilt the same layout and
+figures and passed again (r11). Power, IR drop
 and the timing of macro paths rest on the typical-only SRAM views, with the
 macros at the specified 3, 5 and 1 mW, and are estimates.
 
