@@ -7,7 +7,7 @@ clone of the same commit. It took 61 minutes, 46 of them in the flow.
 
 ::
 
-   1_2_yosys    108 s      4_1_cts      249 s      5_2_route    1222 s
+   1_2_yosys    134 s      4_1_cts      283 s      5_2_route    1042 s
    Total       2745 s
    SIGNOFF PASS brazos_swm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
