@@ -690,3 +690,24 @@ grade-patch: eco-sources
 
 grade-ci-sources: grade-sources macro-views
 	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade_sources
+
+# Bank-pair probe on the grade's copy at 833 ps. A copy with PAIR_DELAY 6 must fail the limit of 5.
+.PHONY: grade-dprobe grade-dprobe-fault
+
+grade-dprobe: grade-sources
+	python3 tests/dprobe/dprobe.py --source $(GRADE_SRC) --period-ps 833 --work build/grade/dprobe
+
+grade-dprobe-fault: grade-sources
+	rm -rf build/grade/dprobe_fault && mkdir -p build/grade/dprobe_fault
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb build/grade/dprobe_fault/
+	sed -i 's/localparam int PAIR_DELAY = 4;/localparam int PAIR_DELAY = 6;/' build/grade/dprobe_fault/rtl/swm_pkg.sv
+	grep -q "PAIR_DELAY = 6;" build/grade/dprobe_fault/rtl/swm_pkg.sv
+	python3 tests/dprobe/dprobe.py --source build/grade/dprobe_fault --period-ps 833 \
+		--work build/grade/dprobe_fault/work > build/grade/dprobe_fault/report.txt; test $$? -eq 1
+	grep -q "PAIR_DELAY 6 is above the limit of 5" build/grade/dprobe_fault/report.txt
+
+# Reset-X run on the grade's RTL at 833 ps
+.PHONY: grade-reset-x
+
+grade-reset-x: grade-sources
+	python3 tests/reset_x/reset_x.py --source $(GRADE_SRC) --period-ns $(GRADE_PERIOD) --work build/grade/reset_x

@@ -21,10 +21,12 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 PORTS = 8
 
 
-def rtl_sources(work, pair_delay):
+def rtl_sources(source, work, pair_delay):
     """RTL file list, package first; a copy with another PAIR_DELAY when asked."""
-    rtl = ROOT / "rtl"
+    rtl = source / "rtl"
     files = [rtl / "swm_pkg.sv"] + sorted(p for p in rtl.glob("*.sv") if p.name != "swm_pkg.sv")
+    if not files[0].is_file():
+        sys.exit(f"dprobe: no RTL in {rtl}")
     if pair_delay is None:
         return files
     copy = work / f"rtl_d{pair_delay}"
@@ -39,21 +41,22 @@ def rtl_sources(work, pair_delay):
     return [copy / path.name for path in files]
 
 
-def simulate(simulator, work, sources, log):
-    models = sorted((ROOT / "tb" / "models").glob("*.sv"))
+def simulate(simulator, work, sources, models, period_ps, log):
     bench = ROOT / "tests" / "dprobe" / "probe_tb.sv"
     files = [str(p) for p in sources + models + [bench]]
     if simulator == "icarus":
         image = work / "probe.vvp"
         subprocess.run(["iverilog", "-g2012", "-gsupported-assertions", "-o", str(image), "-s", "probe_tb"] + files,
                        check=True)
-        subprocess.run(["vvp", "-n", str(image), f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
+        subprocess.run(["vvp", "-n", str(image), f"+log={log}", f"+period_ps={period_ps}"], check=True,
+                       stdout=subprocess.DEVNULL)
     else:
         build = work / "verilator"
         subprocess.run(["verilator", "--binary", "--timing", "--assert", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                         "-j", "4", "--top-module", "probe_tb", "--Mdir", str(build), "-o", "probe"] + files,
                        check=True, stdout=subprocess.DEVNULL)
-        subprocess.run([str(build / "probe"), f"+log={log}"], check=True, stdout=subprocess.DEVNULL)
+        subprocess.run([str(build / "probe"), f"+log={log}", f"+period_ps={period_ps}"], check=True,
+                       stdout=subprocess.DEVNULL)
 
 
 def read_log(log):
@@ -138,6 +141,9 @@ def pair(text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--source", type=pathlib.Path, default=ROOT,
+                        help="folder holding rtl/ and tb/models/, such as a patched copy")
+    parser.add_argument("--period-ps", type=int, default=889, help="clk_core period")
     parser.add_argument("--pair-delay", type=int, help="simulate a copy of the RTL built with this PAIR_DELAY")
     parser.add_argument("--limit", type=int, default=5, help="the specification's read-to-write limit in cycles")
     parser.add_argument("--log", help="check this log instead of simulating")
@@ -153,7 +159,9 @@ def main():
     if log is None:
         suffix = "" if args.pair_delay is None else f"_d{args.pair_delay}"
         log = args.work / f"dprobe_{args.simulator}{suffix}.log"
-        simulate(args.simulator, args.work, rtl_sources(args.work, args.pair_delay), log)
+        models = sorted((args.source / "tb" / "models").glob("*.sv"))
+        simulate(args.simulator, args.work, rtl_sources(args.source, args.work, args.pair_delay), models,
+                 args.period_ps, log)
 
     design_delay, reads, writes = read_log(log)
     distances, unmatched, wrong_slot = measure(reads, writes, args.shift_pair)

@@ -57,9 +57,12 @@ module probe_tb;
   );
 
   // Clocks
+  int core_period_ps = 889;
+  initial void'($value$plusargs("period_ps=%d", core_period_ps));
+
   always begin
-    #444 clk_core = 1'b1;
-    #445 clk_core = 1'b0;
+    #(core_period_ps / 2) clk_core = 1'b1;
+    #(core_period_ps - core_period_ps / 2) clk_core = 1'b0;
   end
 
   always begin

@@ -20,16 +20,19 @@ FIGURE = re.compile(r"^FIGURE (\w+)(?: (-?\d+))?$")
 EXPECTED = {"reset_core_edges", "reset_apb_edges", "frames_after_release", "samples", "core_known_after",
             "apb_known_after", "scan_known_after_core", "scan_known_after_apb", "unknown_after_release",
             "busy_samples", "scan_unknown_in_reset", "scan_unknown_at_end"}
-MODELS = ROOT / "tb" / "models"
-MACRO_MODELS = [MODELS / "fakeram7_64x21.sv", MODELS / "fakeram7_64x256.sv", MODELS / "fakeregfile_64x64.sv"]
+
+
+def macro_models(source):
+    models = source / "tb" / "models"
+    return [models / name for name in ("fakeram7_64x21.sv", "fakeram7_64x256.sv", "fakeregfile_64x64.sv")]
 
 
 class CannotRun(Exception):
     pass
 
 
-def rtl_sources(work, damage):
-    rtl = ROOT / "rtl"
+def rtl_sources(source, work, damage):
+    rtl = source / "rtl"
     files = [rtl / "swm_pkg.sv"] + sorted(p for p in rtl.glob("*.sv") if p.name != "swm_pkg.sv")
     if len(files) < 2 or not files[0].is_file():
         raise CannotRun(f"RTL not found in {rtl}")
@@ -50,7 +53,7 @@ def rtl_sources(work, damage):
     return [copy / path.name for path in files]
 
 
-def netlist_sources(work, netlist):
+def netlist_sources(source, work, netlist):
     if not netlist.is_file():
         raise CannotRun(f"netlist {netlist} not found")
     library = work / "asap7_cells.v"
@@ -60,7 +63,7 @@ def netlist_sources(work, netlist):
         raise CannotRun(str(error))
     if missing:
         raise CannotRun(f"no model for {len(missing)} cells: {' '.join(missing[:5])}")
-    return [netlist, library] + MACRO_MODELS
+    return [netlist, library] + macro_models(source)
 
 
 def run(command, timeout, log):
@@ -80,9 +83,10 @@ def run(command, timeout, log):
 def simulate(arguments, work):
     work.mkdir(parents=True, exist_ok=True)
     if arguments.netlist:
-        sources = netlist_sources(work, arguments.netlist)
+        sources = netlist_sources(arguments.source, work, arguments.netlist)
     else:
-        sources = rtl_sources(work, arguments.damage) + MACRO_MODELS + [MODELS / "ICGx1_ASAP7_75t_L.sv"]
+        sources = (rtl_sources(arguments.source, work, arguments.damage) + macro_models(arguments.source)
+                   + [arguments.source / "tb" / "models" / "ICGx1_ASAP7_75t_L.sv"])
     bench = ROOT / "tests" / "reset_x" / "reset_x_tb.sv"
     if not bench.is_file():
         raise CannotRun(f"{bench} not found")
@@ -93,7 +97,8 @@ def simulate(arguments, work):
     image = work / "reset_x.vvp"
     run(["iverilog", "-g2012", "-gsupported-assertions", "-o", str(image), "-s", "reset_x_tb"]
         + [str(p) for p in sources + [bench]], arguments.timeout, work / "compile.log")
-    output = run(["vvp", "-n", str(image), f"+frames={arguments.frames}", f"+reset_apb_cycles={arguments.reset_cycles}"],
+    output = run(["vvp", "-n", str(image), f"+frames={arguments.frames}", f"+reset_apb_cycles={arguments.reset_cycles}",
+                  f"+period_ns={arguments.period_ns}"],
                  arguments.timeout, work / "simulate.log")
 
     figures = {}
@@ -139,6 +144,9 @@ def judge(figures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, help="gate-level netlist instead of the RTL")
+    parser.add_argument("--source", type=pathlib.Path, default=ROOT,
+                        help="folder holding rtl/ and tb/models/, such as a patched copy")
+    parser.add_argument("--period-ns", type=float, default=0.889, help="clk_core period")
     parser.add_argument("--damage", action="store_true", help="run on an RTL copy with the reset of out_valid removed")
     parser.add_argument("--self-test", action="store_true", help="pass only if the damaged copy fails the check")
     parser.add_argument("--frames", type=int, default=4)

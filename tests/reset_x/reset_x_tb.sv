@@ -3,8 +3,9 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 0.889;
   localparam real APB_PERIOD = 10.0;
+  real core_period = 0.889;
+  initial void'($value$plusargs("period_ns=%f", core_period));
 
   logic         clk_core = 1'b0;
   logic         pclk = 1'b0;
@@ -55,7 +56,7 @@ module reset_x_tb;
     .scan_out    (scan_out)
   );
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  always #(core_period / 2) clk_core = ~clk_core;
   always #(APB_PERIOD / 2) pclk = ~pclk;
 
   // Edges since the reset fall
@@ -125,7 +126,7 @@ module reset_x_tb;
 
     // Reset held, clocks running
     // Both resets fall before the first clock edge, so every edge counts.
-    #(CORE_PERIOD / 8);
+    #(core_period / 8);
     rst_core_n = 1'b0;
     presetn = 1'b0;
     repeat (reset_apb_cycles) @(posedge pclk);
