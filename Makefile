@@ -214,15 +214,23 @@ SIGNOFF = signoff run signoff/brazos_swm.toml
 PLACED = $(RESULTS)/3_place.odb
 OPENROAD = openroad -exit -no_splash
 
-.PHONY: test ci macro-views model-test sources dprobe check-placed check-floorplan check-floorplan-fault
+.PHONY: test ci ci-checks macro-views model-test sources dprobe check-placed check-floorplan check-floorplan-fault
 .PHONY: check-reset-tree ci-scan early signoff final-scripts
 
 test: ci
 
-ci: model-test sources dprobe reset-x reset-x-fault scan-shift-cases floorplan-script-check \
+# The checks run side by side. Each writes its own folders, and the placement, the macro views and
+# the patched copies are built once, before the checks that read them.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-checks
+
+ci-checks: model-test sources dprobe reset-x reset-x-fault scan-shift-cases floorplan-script-check \
 	floorplan-script-fault check-placed check-floorplan check-floorplan-fault check-reset-tree \
 	cell-mix cell-mix-fault ci-scan early triage-fault eco-release-check eco-release-check-fault \
-	eco-model-test eco-ci-sources eco-mutants eco-mutants-fault
+	eco-model-test eco-ci-sources eco-mutants eco-mutants-fault grade-sdc-check grade-ci-sources \
+	grade-dprobe grade-dprobe-fault grade-reset-x
 
 # Chains are stitched at placement, so CI shifts through them in the placed netlist.
 ci-scan: place
@@ -557,14 +565,15 @@ eco-mutants: eco-sources
 	python3 eco/swap_mutants.py
 
 eco-mutants-fault: eco-sources
-	python3 eco/swap_mutants.py --self-test noop; test $$? -eq 1
-	python3 eco/swap_mutants.py --self-test missing; test $$? -eq 2
+	python3 eco/swap_mutants.py --self-test noop --work build/eco/mutants_fault; test $$? -eq 1
+	python3 eco/swap_mutants.py --self-test missing --work build/eco/mutants_fault; test $$? -eq 2
 
-# The project's scripts on the ECO's final database. dprobe and the RTL run of
-# reset_x read rtl/, which the ECO leaves as it is, so they run for 1.0 only.
+# The project's scripts on the ECO's patched copy and final database
 .PHONY: eco-final-scripts
 
 eco-final-scripts:
+	python3 tests/dprobe/dprobe.py --source $(ECO_SRC) --work build/eco/dprobe
+	python3 tests/reset_x/reset_x.py --source $(ECO_SRC) --work build/eco/reset_x
 	$(MAKE) --no-print-directory reset-x-netlist scan-shift NETLIST_ODB=$(ECO_FINAL) NETLIST=build/netlist/eco_6_final.v
 	$(MAKE) --no-print-directory clock-tree CLOCK_ODB=$(ECO_FINAL) CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef
 	PLACED_ODB=$(ECO_FINAL) $(OPENROAD) tests/floorplan/check_placed.tcl
