@@ -299,3 +299,22 @@ The scan chain that takes the count flops passes through them between
 ``u_map.out_addr_stage[1][1]`` and ``u_map.out_addr_stage[0][1]``. Its
 length changes by 8, so a test program that shifts the chains must use the
 1.1 scan DEF.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is planned as a faster bin of the same block: release 1.1's
+function, ports, pins, outline and 137-cycle latency, closed at an 833 ps
+``clk_core``. It has not been built yet. It is meant to drop into the same
+tile, so its LEF and pin list must equal 1.1's, and its sign-off
+configuration (``signoff/brazos_swm_1g2.toml``) holds ports, pins, pin order
+and outline frozen against 1.1's final database. A chip that takes 2.0 will
+still need new views of every other kind:
+
+- SDCs with ``clk_core`` at 833 ps and the crossing bound at 0.833 ns. The
+  port budgets keep their absolute values (356 ps in, 400 ps out, 5.5 ns on
+  APB), because the flight time outside the block does not scale with its
+  clock.
+- Liberty views, since every arc is timed again on a new layout.
+- A scan DEF, since a new placement orders the chains afresh, as 1.0 and 1.1
+  already differ by 8 flops in one chain.
