@@ -690,3 +690,12 @@ grade-patch: eco-sources
 
 grade-ci-sources: grade-sources macro-views
 	$(GRADE_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_grade_sources
+
+# Bench runs of the 1.x copies, each at its own clk_core period (tb/run_local.sh)
+.PHONY: eco-bench grade-bench
+
+eco-bench: eco-sources
+	tb/run_local.sh --src $(ECO_SRC) --period 0.889
+
+grade-bench: grade-sources
+	tb/run_local.sh --src $(GRADE_SRC) --period $(GRADE_PERIOD)
