@@ -553,8 +553,10 @@ eco-patch:
 # Single mutations of the SWAPS logic, each of which the swaps or apb_errors run must catch.
 # eco-mutants-fault passes only if a mutation that changes nothing is reported as a survivor
 # and a mutation whose text is missing stops the check.
+ECO_MUTANT_PERIOD ?= 0.889
+
 eco-mutants: eco-sources
-	python3 eco/swap_mutants.py
+	python3 eco/swap_mutants.py --period $(ECO_MUTANT_PERIOD)
 
 eco-mutants-fault: eco-sources
 	python3 eco/swap_mutants.py --self-test noop; test $$? -eq 1

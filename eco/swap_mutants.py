@@ -90,11 +90,11 @@ def build(work):
 
 # A run passes on a last verdict line of BENCH PASS and fails on BENCH FAIL. Anything else
 # (a crash, a time-out, no verdict) stops the check, so that it is never taken for a catch.
-def run(bench, work, test):
+def run(bench, work, test, period):
     log_path = work / f"{test}.log"
     start = time.monotonic()
     try:
-        result = subprocess.run([str(bench), f"+test={test}", "+period_ns=0.889"], cwd=ROOT,
+        result = subprocess.run([str(bench), f"+test={test}", f"+period_ns={period}"], cwd=ROOT,
                                 capture_output=True, text=True, timeout=RUN_SECONDS)
     except subprocess.TimeoutExpired:
         raise CheckError(f"{test} in {work} timed out after {RUN_SECONDS} s")
@@ -108,7 +108,7 @@ def run(bench, work, test):
     raise CheckError(f"{test} in {work} ended without a verdict (exit {result.returncode}), see {log_path}")
 
 
-def try_design(source, work, mutant):
+def try_design(source, work, mutant, period):
     if mutant is None:
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(source, work / "src")
@@ -116,7 +116,7 @@ def try_design(source, work, mutant):
         mutate(source, work, mutant)
     start = time.monotonic()
     bench = build(work)
-    results = {test: run(bench, work, test) for test in RUNS}
+    results = {test: run(bench, work, test, period) for test in RUNS}
     shutil.rmtree(work / "obj")
     return results, time.monotonic() - start
 
@@ -125,6 +125,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default="build/eco/src", help="patched copy to mutate")
     parser.add_argument("--work", default="build/eco/mutants", help="scratch folder")
+    parser.add_argument("--period", type=float, default=0.889, help="clk_core period of the runs in ns")
     parser.add_argument("--self-test", choices=sorted(SELF_TESTS),
                         help="run one bad mutation instead of the list: noop must survive, missing must stop the check")
     args = parser.parse_args()
@@ -145,7 +146,7 @@ def main():
             if found != 1:
                 raise CheckError(f"{name}: text found {found} times in {path}, expected once: {text}")
 
-        results, seconds = try_design(source, work / "unmutated", None)
+        results, seconds = try_design(source, work / "unmutated", None, args.period)
         summary = " ".join(f"{test} {verdict} {run_seconds:.1f} s" for test, (verdict, run_seconds) in results.items())
         print(f"{'unmutated':24} {'pass' if all(v == 'pass' for v, _ in results.values()) else 'FAIL':9} "
               f"{seconds:5.1f} s  {summary}", flush=True)
@@ -154,7 +155,7 @@ def main():
 
         survivors = []
         for mutant in mutants:
-            results, seconds = try_design(source, work / mutant[0], mutant)
+            results, seconds = try_design(source, work / mutant[0], mutant, args.period)
             caught = any(verdict == "fail" for verdict, _ in results.values())
             if not caught:
                 survivors.append(mutant[0])
@@ -165,7 +166,7 @@ def main():
         print(f"swap_mutants: {error}", file=sys.stderr)
         return 2
 
-    print(f"{len(mutants) - len(survivors)} of {len(mutants)} mutants killed")
+    print(f"{len(mutants) - len(survivors)} of {len(mutants)} mutants killed at {args.period} ns")
     if survivors:
         print(f"surviving: {' '.join(survivors)}")
         return 1
