@@ -561,8 +561,10 @@ eco-patch:
 # Single mutations of the SWAPS logic, each of which the swaps or apb_errors run must catch.
 # eco-mutants-fault passes only if a mutation that changes nothing is reported as a survivor
 # and a mutation whose text is missing stops the check.
+ECO_MUTANT_PERIOD ?= 0.889
+
 eco-mutants: eco-sources
-	python3 eco/swap_mutants.py
+	python3 eco/swap_mutants.py --period $(ECO_MUTANT_PERIOD)
 
 eco-mutants-fault: eco-sources
 	python3 eco/swap_mutants.py --self-test noop --work build/eco/mutants_fault; test $$? -eq 1
@@ -720,3 +722,12 @@ grade-dprobe-fault: grade-sources
 
 grade-reset-x: grade-sources
 	python3 tests/reset_x/reset_x.py --source $(GRADE_SRC) --period-ns $(GRADE_PERIOD) --work build/grade/reset_x
+
+# Bench runs of the 1.x copies, each at its own clk_core period (tb/run_local.sh)
+.PHONY: eco-bench grade-bench
+
+eco-bench: eco-sources
+	tb/run_local.sh --src $(ECO_SRC) --period 0.889
+
+grade-bench: grade-sources
+	tb/run_local.sh --src $(GRADE_SRC) --period $(GRADE_PERIOD)
