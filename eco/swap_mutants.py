@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Mutations of the SWAPS logic that the swaps and apb_errors runs of the testbench must each catch."""
 import argparse
+import concurrent.futures
 import shutil
 import subprocess
 import sys
@@ -69,13 +70,13 @@ def mutate(source, work, mutant):
     target.write_text(content.replace(text, replacement))
 
 
-def build(work):
+def build(work, threads):
     src = work / "src"
     rtl = sorted(src.glob("rtl/*.sv"))
     sources = [src / "rtl/swm_pkg.sv"] + [p for p in rtl if p.name != "swm_pkg.sv"]
     sources += sorted(src.glob("tb/models/*.sv")) + [src / "tb/brazos_swm_tb.sv"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--top-module", "brazos_swm_tb",
-               "-j", "4", "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-j", str(threads), "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL",
                "--Mdir", str(work / "obj"), "-o", "bench"] + [str(p) for p in sources]
     with open(work / "build.log", "w") as log:
@@ -108,14 +109,14 @@ def run(bench, work, test, period):
     raise CheckError(f"{test} in {work} ended without a verdict (exit {result.returncode}), see {log_path}")
 
 
-def try_design(source, work, mutant, period):
+def try_design(source, work, mutant, period, threads):
     if mutant is None:
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(source, work / "src")
     else:
         mutate(source, work, mutant)
     start = time.monotonic()
-    bench = build(work)
+    bench = build(work, threads)
     results = {test: run(bench, work, test, period) for test in RUNS}
     shutil.rmtree(work / "obj")
     return results, time.monotonic() - start
@@ -126,6 +127,8 @@ def main():
     parser.add_argument("--source", default="build/eco/src", help="patched copy to mutate")
     parser.add_argument("--work", default="build/eco/mutants", help="scratch folder")
     parser.add_argument("--period", type=float, default=0.889, help="clk_core period of the runs in ns")
+    parser.add_argument("--jobs", type=int, default=4, help="mutants built and run side by side")
+    parser.add_argument("--threads", type=int, default=2, help="Verilator build threads of each mutant")
     parser.add_argument("--self-test", choices=sorted(SELF_TESTS),
                         help="run one bad mutation instead of the list: noop must survive, missing must stop the check")
     args = parser.parse_args()
@@ -146,7 +149,7 @@ def main():
             if found != 1:
                 raise CheckError(f"{name}: text found {found} times in {path}, expected once: {text}")
 
-        results, seconds = try_design(source, work / "unmutated", None, args.period)
+        results, seconds = try_design(source, work / "unmutated", None, args.period, args.jobs * args.threads)
         summary = " ".join(f"{test} {verdict} {run_seconds:.1f} s" for test, (verdict, run_seconds) in results.items())
         print(f"{'unmutated':24} {'pass' if all(v == 'pass' for v, _ in results.values()) else 'FAIL':9} "
               f"{seconds:5.1f} s  {summary}", flush=True)
@@ -154,14 +157,22 @@ def main():
             raise CheckError("the unmutated copy does not pass")
 
         survivors = []
-        for mutant in mutants:
-            results, seconds = try_design(source, work / mutant[0], mutant, args.period)
+        pool = concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs)
+        futures = [pool.submit(try_design, source, work / mutant[0], mutant, args.period, args.threads)
+                   for mutant in mutants]
+        for mutant, future in zip(mutants, futures):
+            try:
+                results, seconds = future.result()
+            except CheckError:
+                pool.shutdown(cancel_futures=True)
+                raise
             caught = any(verdict == "fail" for verdict, _ in results.values())
             if not caught:
                 survivors.append(mutant[0])
             summary = " ".join(f"{test} {verdict} {run_seconds:.1f} s"
                                for test, (verdict, run_seconds) in results.items())
             print(f"{mutant[0]:24} {'killed' if caught else 'SURVIVED':9} {seconds:5.1f} s  {summary}", flush=True)
+        pool.shutdown()
     except CheckError as error:
         print(f"swap_mutants: {error}", file=sys.stderr)
         return 2
