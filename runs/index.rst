@@ -234,3 +234,7 @@ Function runs on the RTL:
 
 * `r03 <r03_bench_mutants.rst>`_: bench, coverage and mutants pass at f827093,
   with one survivor that no output can show.
+* `r22 <r22_bench_833.rst>`_: release 1.1's bench at 833 ps. The swaps run's
+  landing search failed on a correct design and now moves the frame phase when
+  no read is in reach. Bench, coverage, mutants and gate simulation pass at 833
+  and 889 ps.
