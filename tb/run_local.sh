@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Build the testbench with Verilator and run every test of a source folder, or the tests named on the command line.
+# Build the testbench of a source folder with Verilator and run its tests, or those named, at one clk_core period.
 # Sign-off runs the same bench through its own configuration.
-#   tb/run_local.sh [--src DIR] [--period NS] [TEST ...]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
