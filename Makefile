@@ -350,11 +350,11 @@ reset-x-netlist: $(NETLIST)
 reset-x-fault:
 	python3 tests/reset_x/reset_x.py --self-test
 
-cell-mix:
+cell-mix: place
 	openroad -python -exit tests/layout/cell_mix.py -- $(PLACED) --start
 
 # A copy with SLVT raised to 40% of cells must fail.
-cell-mix-fault:
+cell-mix-fault: place
 	openroad -python -exit tests/layout/cell_mix.py -- $(PLACED) --self-test
 
 scan-shift: $(NETLIST)
