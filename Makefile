@@ -9,7 +9,8 @@ OBJECTS = $(WORK_HOME)/objects/asap7/brazos_swm/$(FLOW_VARIANT)
 # checkout beside an old build reruns only the stages whose inputs changed.
 RESTAMP := $(shell mkdir -p build && python3 flow/restamp.py build/restamp.json rtl constraints flow eco)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile runs one job at a time, also under make -j, which it does not support.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME)
 
 .PHONY: all
