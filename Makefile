@@ -289,23 +289,30 @@ early: place macro-views
 # Worst path to every endpoint in each mode, setup at SS and hold at FF, on
 # the final database and its parasitics, grouped by class. hold-classes sets
 # the tree step's estimate on 4_cts.odb beside the extracted final database.
+# The constraints and the func period are 1.0's unless given, for example
+# TRIAGE_SDC_FUNC=grade/constraints/brazos_swm_func.sdc TRIAGE_PERIOD=833.
 TRIAGE = build/triage
 TRIAGE_ODB ?= $(FINAL)
 TRIAGE_SPEF ?= $(RESULTS)/6_final.spef
+TRIAGE_SDC_FUNC ?= constraints/brazos_swm_func.sdc
+TRIAGE_SDC_SHIFT ?= constraints/brazos_swm_shift.sdc
+TRIAGE_PERIOD ?= 889
 TIMING_PATHS = $(OPENROAD) tests/timing/timing_paths.tcl
+TRIAGE_SDC = $$(test $$mode = func && echo $(TRIAGE_SDC_FUNC) || echo $(TRIAGE_SDC_SHIFT))
 
 .PHONY: triage triage-fault hold-classes
 
 triage:
 	mkdir -p $(TRIAGE)
 	for mode in func shift; do for corner in SS FF; do \
-		TIMING_ODB=$(TRIAGE_ODB) TIMING_SPEF=$(TRIAGE_SPEF) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-		TIMING_REPORT=$(TRIAGE)/final_$${mode}_$$corner.txt $(TIMING_PATHS) || exit 1; done; done
-	python3 tests/timing/triage.py $(TRIAGE)/final_*.txt
+		TIMING_ODB=$(TRIAGE_ODB) TIMING_SPEF=$(TRIAGE_SPEF) TIMING_SDC=$(TRIAGE_SDC) TIMING_MODE=$$mode \
+		TIMING_CORNER=$$corner TIMING_REPORT=$(TRIAGE)/final_$${mode}_$$corner.txt $(TIMING_PATHS) || exit 1; done; done
+	python3 tests/timing/triage.py --period $(TRIAGE_PERIOD) $(TRIAGE)/final_*.txt
 
-# A path that no class takes and a line cut short must both stop the triage.
+# A path that no class takes, a line cut short and a func report timed at
+# another period must each stop the triage.
 triage-fault:
-	for case in unknown_endpoint cut_line; do \
+	for case in unknown_endpoint cut_line other_period; do \
 		python3 tests/timing/triage.py tests/cases/timing/$$case.txt > build/triage_$$case.log; \
 		test $$? -eq 1 && grep -q "TRIAGE ERROR" build/triage_$$case.log || exit 1; \
 	done
@@ -313,11 +320,12 @@ triage-fault:
 hold-classes:
 	mkdir -p $(TRIAGE)
 	for mode in func shift; do \
-		TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SPEF= TIMING_MODE=$$mode TIMING_CORNER=FF \
+		TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_SPEF= TIMING_SDC=$(TRIAGE_SDC) TIMING_MODE=$$mode TIMING_CORNER=FF \
 		TIMING_REPORT=$(TRIAGE)/cts_$${mode}_FF.txt $(TIMING_PATHS) || exit 1; \
-		TIMING_ODB=$(TRIAGE_ODB) TIMING_SPEF=$(TRIAGE_SPEF) TIMING_MODE=$$mode TIMING_CORNER=FF \
+		TIMING_ODB=$(TRIAGE_ODB) TIMING_SPEF=$(TRIAGE_SPEF) TIMING_SDC=$(TRIAGE_SDC) TIMING_MODE=$$mode TIMING_CORNER=FF \
 		TIMING_REPORT=$(TRIAGE)/final_$${mode}_FF.txt $(TIMING_PATHS) || exit 1; \
-		python3 tests/timing/triage.py --hold $(TRIAGE)/cts_$${mode}_FF.txt $(TRIAGE)/final_$${mode}_FF.txt || exit 1; \
+		python3 tests/timing/triage.py --period $(TRIAGE_PERIOD) --hold $(TRIAGE)/cts_$${mode}_FF.txt \
+			$(TRIAGE)/final_$${mode}_FF.txt || exit 1; \
 	done
 
 # Project scripts
@@ -365,7 +373,8 @@ scan-shift-cases:
 # without a display.
 RISKS = build/risks
 GRT_ODB ?= $(RESULTS)/5_1_grt.odb
-RISK_CHECK = RISK_ODB=$(FINAL) RISK_SPEF=$(RESULTS)/6_final.spef $(OPENROAD) tests/layout/known_risks.tcl
+RISK_SDC ?= constraints/brazos_swm_func.sdc
+RISK_CHECK = RISK_ODB=$(FINAL) RISK_SPEF=$(RESULTS)/6_final.spef RISK_SDC=$(RISK_SDC) $(OPENROAD) tests/layout/known_risks.tcl
 PICTURES = units clock congestion
 
 .PHONY: known-risks known-risks-fault congestion pictures

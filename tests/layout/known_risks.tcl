@@ -1,6 +1,6 @@
 # Known risks measured on a routed database at one corner: openroad -exit
 # tests/layout/known_risks.tcl with RISK_ODB and RISK_CORNER (SS or FF) set,
-# and RISK_SPEF, RISK_LATENCY_PS, RISK_SKEW_PS and RISK_CYCLES if wanted. Prints RISKS PASS
+# and RISK_SPEF, RISK_SDC, RISK_LATENCY_PS, RISK_SKEW_PS and RISK_CYCLES if wanted. Prints RISKS PASS
 # or RISKS FAIL.
 set corner $::env(RISK_CORNER)
 set latency_limit [expr {[info exists ::env(RISK_LATENCY_PS)] ? $::env(RISK_LATENCY_PS) : 350.0}]
@@ -29,7 +29,8 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram7_64x21} {
 
 read_db $::env(RISK_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/brazos_swm_func.sdc
+set sdc [expr {[info exists ::env(RISK_SDC)] && $::env(RISK_SDC) ne "" ? $::env(RISK_SDC) : "constraints/brazos_swm_func.sdc"}]
+read_sdc $sdc
 source flow/layer_rc.tcl
 if {[info exists ::env(RISK_SPEF)] && $::env(RISK_SPEF) ne ""} {
   read_spef $::env(RISK_SPEF)
@@ -45,7 +46,8 @@ sta::worst_slack_cmd max
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "Known risks of [file tail $::env(RISK_ODB)] at $corner, $parasitics"
+puts [format "Known risks of %s at %s, %s, clk_core %.0f ps from %s" [file tail $::env(RISK_ODB)] $corner $parasitics \
+  [get_property [get_clocks clk_core] period] $sdc]
 
 # Netlist queries
 proc is_flop {inst} {

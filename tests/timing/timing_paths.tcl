@@ -1,6 +1,6 @@
 # Worst path to every endpoint of one mode at one corner, for tests/timing/triage.py:
 #   TIMING_ODB=... TIMING_CORNER=SS|TT|FF TIMING_MODE=func|shift TIMING_REPORT=... [TIMING_SPEF=...]
-#   openroad -exit tests/timing/timing_paths.tcl
+#   [TIMING_SDC=..., constraints/brazos_swm_$mode.sdc if unset] openroad -exit tests/timing/timing_paths.tcl
 set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -10,7 +10,8 @@ read_corner_liberty $::env(PLATFORM_DIR) $corner
 
 read_db $::env(TIMING_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/brazos_swm_$mode.sdc
+set sdc [expr {[info exists ::env(TIMING_SDC)] && $::env(TIMING_SDC) ne "" ? $::env(TIMING_SDC) : "constraints/brazos_swm_$mode.sdc"}]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source flow/layer_rc.tcl
 if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
@@ -25,7 +26,8 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
 }
 
 set report [open $::env(TIMING_REPORT) w]
-puts $report "# [file tail $::env(TIMING_ODB)] mode $mode corner $corner parasitics $parasitics"
+set period [expr {round([get_property [get_clocks clk_core] period])}]
+puts $report "# [file tail $::env(TIMING_ODB)] mode $mode corner $corner period $period sdc $sdc parasitics $parasitics"
 
 proc clock_name {path_end side} {
   set clock [get_property $path_end ${side}_clock]
@@ -46,6 +48,39 @@ foreach {check delay} {setup max hold min} {
     write_path $report "path $check" $path_end
   }
   puts "$check: [llength $path_ends] endpoints"
+}
+
+# Paths from chosen starts
+# The worst path to an endpoint hides the others that reach it, so port 0's
+# valid and frame start, the map and frame timer registers before the swap
+# state, count and page pointers, and the macro outputs are also searched
+# from on their own.
+set swap_starts {}
+set swap_ends {}
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[$inst findITerm CLK] ne "NULL" && [regexp {^u_(map|frame_timer)\.} $name]} {
+    lappend swap_starts [get_cells [$inst getName]]
+  }
+  if {[$inst findITerm D] ne "NULL" && [regexp {^u_map\.(swap_state|swap_count|in_page|out_page)\y} $name]} {
+    lappend swap_ends [get_pins "[$inst getName]/D"]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [get_cells [$inst getName]]
+  }
+}
+set starts [list port0 [list -from [get_ports {in_valid[0] in_sof[0]}]] \
+  swap [list -from $swap_starts -to $swap_ends] \
+  macro [list -from $macros]]
+foreach {group search} $starts {
+  foreach {check delay} {setup max hold min} {
+    set path_ends [find_timing_paths {*}$search -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path_end $path_ends {
+      write_path $report "from $group $check" $path_end
+    }
+    puts "$group $check: [llength $path_ends] endpoints"
+  }
 }
 
 # Crossbar select stage per bank pair

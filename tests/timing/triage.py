@@ -16,42 +16,69 @@ class TriageError(Exception):
     pass
 
 
-# Unit classes
-# Rules are tried in order. Each gives a class and, where the class is kept
-# per bank or lane, a detail.
+# Path classes
+# Rules are tried in order, on the start and the end of a path. Named groups
+# give the detail that a class is kept by: a bank (side and bank), a lane, a
+# bit of a 24-bit lane word, or a map macro (page and half).
+BANK = r"u_(?P<side>in|out)_bank\[(?P<bank>\d)\]"
 UNIT_RULES = [
-    ("scan shift", r"^scan_in\[\d+\]$", r".*", None),
-    ("scan shift", r".*", r"(/SI|^scan_out\[\d+\])$", None),
-    ("scan shift", r"^scan_en$", r".*", None),
-    ("APB and crossings", r"^(apb_\w+|presetn|rst_core_n)(\[\d+\])?$", r".*", None),
-    ("APB and crossings", r"^(u_apb\.|u_\w*rst\w*sync\.)", r".*", None),
-    ("APB and crossings", r".*", r"^(apb_\w+(\[\d+\])?|u_apb\.\S+|u_\w*rst\w*sync\.\S+)$", None),
-    ("sample outputs", r".*", r"^out_(valid|sof|data)\[\d+\]$", None),
-    ("input capture and bank write", r".*", r"^u_in_bank\[(\d)\]\.(in_register\S*/D|u_ram\.u_macro/w\w+(\[\d+\])?)$", "bank"),
-    ("map word fan-out", r"^u_map\.\S+", r"^u_in_bank\[(\d)\]\.\S+", "bank"),
-    ("map word fan-out", r"^u_map\.\S+", r"^u_out_bank\[(\d)\]\.\S+", "bank"),
-    ("map word fan-out", r"^u_map\.\S+", r"^u_xbar\.g_lane\[(\d)\]\.\S+", "lane"),
-    ("map word fan-out", r"^u_map\.\S+", r"^u_gain\[(\d)\]/\S+", "lane"),
-    ("input bank read to crossbar lane", r".*", r"^u_in_bank\[(\d)\]\.(sample|read_half)\S*/D$", "bank"),
-    ("input bank read to crossbar lane", r"^u_in_bank\[\d\]\.sample\S*", r"^u_xbar\.g_lane\[(\d)\]\.stage\S*/D$", "lane"),
-    ("input bank read to crossbar lane", r".*", r"^u_xbar\.lanes\[(\d+)\]\S*/D$", "lane bit"),
-    ("output bank write", r".*", r"^u_out_bank\[(\d)\]\.u_ram\.u_macro/w\w+(\[\d+\])?$", "bank"),
-    ("output bank read to gain", r".*", r"^u_out_bank\[(\d)\]\.(sample|read_half)\S*/D$", "bank"),
-    ("output bank read to gain", r".*", r"^u_gain\[(\d)\]/\S+", "lane"),
-    ("map and frame control", r".*", r"^u_(map|frame_timer)\.\S+", None),
-    ("map and frame control", r".*", r"^u_(in|out)_bank\[\d\]\.(u_ram\.u_macro/r\w+(\[\d+\])?|u_read_gate\.u_icg/ENA)$", None),
-    ("map and frame control", r".*", r"^u_xbar\.g_lane\[\d\]\.g_stage\[\d\]\.u_gate\.u_icg/ENA$", None),
+    ("scan", r"^scan_(in\[\d+\]|en)$", r".*"),
+    ("scan", r".*", r"(/SI|^scan_out\[\d+\])$"),
+
+    ("APB and crossings", r"^(apb_\w+|presetn|rst_core_n)(\[\d+\])?$", r".*"),
+    ("APB and crossings", r"^(u_apb\.|u_\w*rst\w*sync\.)", r".*"),
+    ("APB and crossings", r".*", r"^(apb_\w+(\[\d+\])?|u_apb\.\S+|u_\w*rst\w*sync\.\S+)$"),
+    ("APB and crossings", r".*", r"^u_map\.(staging|slot)\S*/D$"),
+
+    ("macro reads", rf"^{BANK}\.u_ram\.u_macro/rdata_out\[\d+\]$", r".*"),
+    ("macro reads", r"^u_map\.g_page\[(?P<page>\d)\]\.u_(?P<half>high|low)\.u_macro/rd_out\[\d+\]$", r".*"),
+    ("macro reads", r".*", rf"^{BANK}\.sample\S*/D$"),
+
+    # The align error terms of ports 1 to 7 compare each port with port 0, so they count here too.
+    ("port 0's frame logic", r"^in_(valid|sof)\[\d\]$", r"^u_(frame_timer|map)\.\S+/D$"),
+    ("input capture", r"^in_(valid|sof|data)\[\d+\]$", r"^u_in_bank\[(?P<bank>\d)\]\.in_register\S*/D$"),
+    ("swap state and count", r".*", r"^u_map\.(swap_state|swap_count|in_page|out_page)\S*/D$"),
+
+    ("gain stage 1", r".*", r"^u_gain\[(?P<lane>\d)\]/((high|low)_\w+|product_\w+)\S*/D$"),
+    ("gain stage 1", r".*", r"^u_gain\[(?P<lane>\d)\]/u_product_gate\.u_icg/ENA$"),
+    ("gain stage 2 and output register", r".*", r"^u_gain\[(?P<lane>\d)\]/(sum_\w+|out_\w+)\S*/D$"),
+    ("gain stage 2 and output register", r".*", r"^u_gain\[(?P<lane>\d)\]/u_(sum|output)_gate\.u_icg/ENA$"),
+    ("gain stage 2 and output register", r".*", r"^out_(valid|sof)\[(?P<lane>\d)\]$"),
+    ("gain stage 2 and output register", r".*", r"^out_data\[(?P<bit>\d+)\]$"),
+
+    ("crossbar stages", r".*", r"^u_xbar\.g_lane\[(?P<lane>\d)\]\.(stage\S*/D|g_stage\[\d\]\.u_gate\.u_icg/ENA)$"),
+    ("crossbar stages", r".*", r"^u_xbar\.lanes\[(?P<bit>\d+)\]\S*/D$"),
+
+    ("map distribution", r".*", r"^u_map\.(in_addr|xbar_sel|out_addr|gain)_stage\S*/D$"),
+    ("map distribution", r".*", rf"^{BANK}\.read_half\S*/D$"),
+    ("map distribution", r"^u_map\.\S+", rf"^{BANK}\.u_ram\.u_macro/raddr_in\[\d+\]$"),
+
+    ("bank writes", r".*", rf"^{BANK}\.u_ram\.u_macro/(wdata_in|waddr_in|wmask_in)\[\d+\]$"),
+    ("bank writes", r".*", rf"^{BANK}\.u_ram\.u_macro/wen_in$"),
+    ("bank writes", r".*", r"^u_map\.g_page\[\d\]\.u_\w+\.u_macro/(wd_in\[\d+\]|we_in)$"),
+
+    ("frame timer and bank control", r".*", r"^u_frame_timer\.\S+/D$"),
+    ("frame timer and bank control", r".*", r"^u_map\.map_loaded\S*/D$"),
+    ("frame timer and bank control", r"^u_frame_timer\.\S+",
+     rf"^{BANK}\.(u_ram\.u_macro/(raddr_in\[\d+\]|ren_in)|u_read_gate\.u_icg/ENA)$"),
+    ("frame timer and bank control", r".*", r"^u_map\.g_page\[\d\]\.u_\w+\.u_macro/(addr_in\[\d+\]|ce_in)$"),
 ]
 
+
 def unit_class(start, end, mode):
-    for name, start_rule, end_rule, detail in UNIT_RULES:
+    for name, start_rule, end_rule in UNIT_RULES:
         start_match = re.search(start_rule, start)
         end_match = re.search(end_rule, end)
         if start_match and end_match:
-            if detail == "lane bit":
-                return name, f"lane {int(end_match[1]) // 24}"
-            if detail:
-                return name, f"{detail} {end_match[1]}"
+            groups = {**start_match.groupdict(), **end_match.groupdict()}
+            if groups.get("page"):
+                return name, f"map page {groups['page']} {groups['half']}"
+            if groups.get("bit"):
+                return name, f"lane {int(groups['bit']) // 24}"
+            if groups.get("lane"):
+                return name, f"lane {groups['lane']}"
+            if groups.get("bank"):
+                return name, f"{groups.get('side') or 'in'} bank {groups['bank']}"
             return name, None
     raise TriageError(f"no class for the path {start} -> {end} in {mode}")
 
@@ -75,9 +102,10 @@ def pin_class(start, end):
 
 
 # Reports
-def read_report(path):
+def read_report(path, period_ps):
     header = None
     paths = {"setup": {}, "hold": {}}
+    starts = {"setup": [], "hold": []}
     pairs = {"setup": {}, "hold": {}}
     buffers = []
     ended = False
@@ -88,15 +116,23 @@ def read_report(path):
             if ended:
                 raise TriageError(f"{where}: text after the end line")
             if number == 1:
-                match = re.match(r"^# (\S+) mode (func|shift) corner (SS|TT|FF) parasitics (.+)$", line.strip())
+                match = re.match(r"^# (\S+) mode (func|shift) corner (SS|TT|FF) period (\d+) sdc (\S+) parasitics (.+)$",
+                                 line.strip())
                 if not match:
                     raise TriageError(f"{where}: not a path report header: {line.strip()}")
-                header = {"database": match[1], "mode": match[2], "corner": match[3], "parasitics": match[4]}
+                header = {"database": match[1], "mode": match[2], "corner": match[3], "period": int(match[4]),
+                          "sdc": match[5], "parasitics": match[6]}
+                # Shift keeps clk_core at 5 ns in every grade, so only func is held to the period asked for.
+                if header["mode"] == "func" and header["period"] != period_ps:
+                    raise TriageError(f"{where}: func timed at a clk_core period of {header['period']} ps "
+                                      f"({header['sdc']}), not {period_ps:g} ps")
             elif words and words[0] == "path" and len(words) == 9 and words[1] in paths:
                 check, slack, arrival, required, start, end = words[1], *map(float, words[2:5]), words[5], words[6]
                 known = paths[check].get(end)
                 if known is None or slack < known[0]:
                     paths[check][end] = (slack, start, arrival, required)
+            elif words and words[0] == "from" and len(words) == 10 and words[2] in starts:
+                starts[words[2]].append((float(words[3]), words[6], words[7]))
             elif words and words[0] == "pair" and len(words) >= 5 and words[1] in pairs:
                 check, bank, lane = words[1], int(words[2]), int(words[3])
                 pairs[check][(bank, lane)] = None if words[4] == "none" else float(words[4])
@@ -112,7 +148,7 @@ def read_report(path):
         raise TriageError(f"{path}: the report has no end line, so it was cut short")
     if not paths["setup"] and not paths["hold"]:
         raise TriageError(f"{path}: the report holds no paths")
-    return header, paths, pairs, buffers
+    return header, paths, starts, pairs, buffers
 
 
 def print_table(title, columns, rows):
@@ -124,37 +160,52 @@ def print_table(title, columns, rows):
     print()
 
 
-def triage(report_paths):
+def path_classes(paths, starts, mode):
+    classes = {}
+    found = [(slack, start, end) for end, (slack, start, *_) in paths.items()] + starts
+    for slack, start, end in found:
+        name, detail = unit_class(start, end, mode)
+        entry = classes.setdefault(name, {"ends": {}, "details": {}})
+        known = entry["ends"].get(end)
+        if known is None or slack < known[0]:
+            entry["ends"][end] = (slack, start)
+        if detail:
+            entry["details"][detail] = min(slack, entry["details"].get(detail, slack))
+    return classes
+
+
+def class_row(name, ends, near):
+    slacks = [slack for slack, _ in ends.values()]
+    worst_end = min(ends, key=lambda end: ends[end][0])
+    worst_slack = ends[worst_end][0]
+    return [name, len(ends), sum(1 for slack in slacks if slack < 0), f"{worst_slack:.1f}",
+            f"{sum(min(0.0, slack) for slack in slacks):.1f}", sum(1 for slack in slacks if slack < worst_slack + near),
+            ends[worst_end][1], worst_end]
+
+
+def triage(report_paths, period_ps):
     worst = {}
     for report_path in report_paths:
-        header, paths, pairs, _ = read_report(report_path)
+        header, paths, starts, pairs, _ = read_report(report_path, period_ps)
         mode, corner = header["mode"], header["corner"]
-        print(f"{report_path}: {header['database']}, {mode} at {corner}, parasitics {header['parasitics']}")
+        print(f"{report_path}: {header['database']}, {mode} at {corner}, clk_core {header['period']} ps "
+              f"({header['sdc']}), parasitics {header['parasitics']}")
         checks = {"SS": ("setup",), "FF": ("hold",)}.get(corner, ("setup", "hold"))
         for check in checks:
             near = SETUP_NEAR_PS if check == "setup" else HOLD_NEAR_PS
-            classes = {}
-            for end, (slack, start, *_) in paths[check].items():
-                name, detail = unit_class(start, end, mode)
-                entry = classes.setdefault(name, {"worst": None, "near": 0, "endpoints": 0, "details": {}})
-                entry["endpoints"] += 1
-                if entry["worst"] is None or slack < entry["worst"][0]:
-                    entry["worst"] = (slack, start, end)
-                if detail:
-                    entry["details"][detail] = min(slack, entry["details"].get(detail, slack))
-            for name, entry in classes.items():
-                worst_slack = entry["worst"][0]
-                entry["near"] = sum(1 for end, (slack, start, *_) in paths[check].items()
-                                    if slack < worst_slack + near and unit_class(start, end, mode)[0] == name)
+            classes = path_classes(paths[check], starts[check], mode)
             worst[(mode, corner, check)] = classes
 
-            rows = []
-            for name in sorted(classes, key=lambda key: classes[key]["worst"][0]):
-                entry = classes[name]
-                slack, start, end = entry["worst"]
-                rows.append([name, entry["endpoints"], f"{slack:.1f}", entry["near"], start, end])
-            print_table(f"{check}, {mode} at {corner} (near: within {near:.0f} ps of the class's worst)",
-                        ["class", "endpoints", "worst (ps)", "near", "from", "to"], rows)
+            # An endpoint counts in every class that has a path to it, so the
+            # classes can add up to more than the last row, which takes each
+            # endpoint once at its worst path.
+            rows = sorted((class_row(name, entry["ends"], near) for name, entry in classes.items()),
+                          key=lambda row: float(row[3]))
+            everything = {end: (slack, start) for end, (slack, start, *_) in paths[check].items()}
+            rows.append(class_row("all endpoints", everything, near))
+            print_table(f"{check}, {mode} at {corner}: endpoints, those under 0, worst and total negative slack (ps), "
+                        f"and those within {near:.0f} ps of the worst",
+                        ["class", "endpoints", "under 0", "worst", "total", "near", "from", "to"], rows)
 
             detailed = [(name, entry["details"]) for name, entry in classes.items() if entry["details"]]
             for name, details in sorted(detailed):
@@ -208,9 +259,9 @@ def pair_stage_worst(paths, mode):
     return stages
 
 
-def hold_table(estimate_path, extracted_path):
-    estimate_header, estimate, _, _ = read_report(estimate_path)
-    extracted_header, extracted, _, buffers = read_report(extracted_path)
+def hold_table(estimate_path, extracted_path, period_ps):
+    estimate_header, estimate, _, _, _ = read_report(estimate_path, period_ps)
+    extracted_header, extracted, _, _, buffers = read_report(extracted_path, period_ps)
     if estimate_header["corner"] != extracted_header["corner"] or estimate_header["mode"] != extracted_header["mode"]:
         raise TriageError("the two reports are of different corners or modes")
     print(f"hold, {extracted_header['mode']} at {extracted_header['corner']}: estimate {estimate_header['database']} "
@@ -290,14 +341,16 @@ def main():
     parser = argparse.ArgumentParser(description="Timing triage from tests/timing/timing_paths.tcl reports")
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--hold", action="store_true", help="compare an estimate report with an extracted one")
+    parser.add_argument("--period", type=float, default=PERIOD_PS,
+                        help=f"clk_core period (ps) that the func reports must be timed at, {PERIOD_PS:g} if not given")
     arguments = parser.parse_args()
     try:
         if arguments.hold:
             if len(arguments.reports) != 2:
                 raise TriageError("--hold takes an estimate report and an extracted report")
-            hold_table(*arguments.reports)
+            hold_table(*arguments.reports, arguments.period)
         else:
-            triage(arguments.reports)
+            triage(arguments.reports, arguments.period)
     except (TriageError, OSError, ValueError) as error:
         print(f"TRIAGE ERROR: {error}")
         return 1
