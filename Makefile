@@ -300,7 +300,7 @@ TRIAGE_PERIOD ?= 889
 TIMING_PATHS = $(OPENROAD) tests/timing/timing_paths.tcl
 TRIAGE_SDC = $$(test $$mode = func && echo $(TRIAGE_SDC_FUNC) || echo $(TRIAGE_SDC_SHIFT))
 
-.PHONY: triage triage-fault hold-classes
+.PHONY: triage triage-fault hold-classes path-stages
 
 triage:
 	mkdir -p $(TRIAGE)
@@ -316,6 +316,13 @@ triage-fault:
 		python3 tests/timing/triage.py tests/cases/timing/$$case.txt > build/triage_$$case.log; \
 		test $$? -eq 1 && grep -q "TRIAGE ERROR" build/triage_$$case.log || exit 1; \
 	done
+
+# Stage by stage view of the ten worst func paths at SS (tests/timing/path_stages.tcl,
+# STAGES_COUNT, STAGES_TO and STAGES_SLVT as it describes)
+path-stages:
+	mkdir -p $(TRIAGE)
+	STAGES_ODB=$(TRIAGE_ODB) STAGES_SPEF=$(TRIAGE_SPEF) STAGES_SDC=$(TRIAGE_SDC_FUNC) \
+		STAGES_REPORT=$(TRIAGE)/stages_func_SS.txt $(OPENROAD) tests/timing/path_stages.tcl
 
 hold-classes:
 	mkdir -p $(TRIAGE)
