@@ -229,6 +229,17 @@ cells that chain stitching removes.
      - 0
      - 46,753
      - 24,312
+   * - `r21 <r21_timing_833.rst>`_
+     - 6ca7052, release 1.1 layout
+     - 9
+     - release 1.1 timed at 833 ps, no new layout; sign-off timing fails slack only
+     - -33.2
+     - -129.3
+     - +1.26 (func FF), +1.26 (shift FF)
+     - not run
+     - not run
+     - 46,753
+     - 24,312
 
 Function runs on the RTL:
 
