@@ -20,7 +20,7 @@ propagated clocks, from the scripts of commits cebffd8 and 6ca7052, with
    signoff run signoff/brazos_swm_1g2.toml --only timing -D results=$ECO -D release=$ECO \
        --out build/signoff/r11_833
 
-Every timing session ran with 4 threads.
+The project's timing sessions ran with 4 threads.
 
 Constraints and period as arguments
 -----------------------------------
