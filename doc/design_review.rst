@@ -155,3 +155,98 @@ work, and these faults were found.
      - minor
      - The count has 8 bits.
      - bench run ``swaps``, the wrap case (257 swaps while unlocked)
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The plan for the grade (release 1.1 closed at an 833 ps ``clk_core``) and its
+draft limits were reviewed in the same way before any work on it, and these
+faults were found. Rows marked "to come" are closed by the grade's own runs,
+which start once the testbench is locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 833 ps a pclk period is 12 core periods and 4 ps, so the core edges
+       that can serve a read keep their slot modulo 4 for about 208 pclk
+       cycles. The ``swaps`` run needs the landing edge of a swap and the
+       edge after it in turn, and its 400-cycle search stopped with "no read
+       can be served at the landing edge of a swap" on a correct design. The
+       old bench failed so at 0.826, 0.833, 0.859, 0.860, 0.875 and 0.885 ns.
+     - serious
+     - When the present frame phase gives no read in reach, the search moves
+       the phase with a frame start at a chosen slot while no swap is
+       pending. The clock and every check of the run stay as they were, and
+       the schedule at 889 ps is unchanged.
+     - sign-off's bench, coverage, mutants and gate simulation at 833 ps
+       (``signoff/brazos_swm_1g2.toml``) and at 889 ps (release 1.1's
+       configuration), and the 1 ps sweep from 0.800 to 0.900 ns (run r22)
+   * - G2
+     - With ``MAP_LEAD`` at 4 the slot-0 map read moves from T + 62 to
+       T + 61, so a pending swap moves ``out_page`` and steps the count at
+       T + 125. The ``swaps`` run's read of ``SWAPS`` at T + 126 then gets the
+       count plus one, and the status reads fail the same way, at 889 ps too.
+     - serious
+     - ``MAP_LEAD`` stays 3. Coefficient recoding goes into the output half's
+       spare registers after the map macros (``GAIN_LAG`` 8,
+       ``OUT_ADDR_LAG`` 6), and the input half needs none.
+     - the locked bench (``MAP_READ_SLOT`` 62) on the grade's RTL, to come.
+       The levers of run r21 keep the map lead.
+   * - G3
+     - The input and output budgets at 833 ps are 833 - 356 - 27 = 450 ps and
+       406 ps, not 477 and 433. Port 0's valid and frame start form the
+       start, relock and phase-change terms ahead of the frame timer, the
+       swap state, the page pointers and the count, and no register can go
+       in, because the bench reads ``SWAPS`` and the status at the phase
+       change and the edge after it.
+     - serious
+     - The budget uses 450 and 406 ps and gives port 0's frame logic a class
+       of its own. Release 1.1's layout is timed at 833 ps by class before
+       any lever is chosen. The grade's RTL forms the next states for both
+       values of the phase change and selects last, and the lock and swap
+       flops go near port 0's pins.
+     - the class table of release 1.1 at 833 ps (run r21: port 0's frame
+       logic keeps +8.0 ps, after the 1.1 ECO took 34.8 ps of it), and the
+       grade's sign-off timing, to come
+   * - G4
+     - The bank-pair probe read ``rtl/`` only, the timing and known-risk
+       scripts read the 889 ps SDC, and the bench runner ran 1.0's RTL at
+       0.889 ns, so each would pass on 1.0's sources whatever the grade
+       changed, and time every stage 56 ps too kindly.
+     - minor
+     - The probe, the reset-X run, the timing and known-risk scripts and the
+       bench runner take the source folder, SDC and period as arguments,
+       with 1.0's as defaults. The grade has its own targets
+       (``make grade-dprobe``, ``grade-reset-x``, ``grade-bench``).
+     - ``make grade-dprobe-fault`` (a copy with ``PAIR_DELAY`` 6 fails the
+       limit of 5), the reset-X run at 833 ps (93 held core edges against
+       87), the runner at 833 ps on the old bench (the ``swaps`` failure,
+       run r22), the timing scripts under the 833 ps SDC (worst setup -33.2
+       ps against +22.8, known-risk stages 56 ps lower, run r21), and
+       ``make triage-fault``, whose case ``other_period`` stops the triage
+       on a report timed at another period
+   * - G5
+     - A project may narrow a locked pending row, so under a row of ``*`` the
+       grade could list its bench as open and land.
+     - minor
+     - None, not adopted. The open list is what lets a speed job list a miss
+       honestly. ``--release`` admits nothing open, and SIGNOFF PASS needs
+       the bench, so a listed bench failure stays visible and blocks the
+       release.
+     - ``signoff run --release`` on the grade's configuration, to come
+   * - G6
+     - A new placement orders the scan chains afresh, as 1.0 (287 to 288
+       flops) and 1.1 (287 to 296) already differ, and the SDCs change with
+       the period, so integration takes more than new timing views.
+     - minor
+     - The grade hands over new SDCs, Liberty views and a scan DEF, with the
+       LEF and pin list equal to 1.1's (doc/integration.rst, Release 2.0).
+     - the grade's ``[[rebuilt]]`` views and a comparison of its LEF and pin
+       list with 1.1's, to come

@@ -739,3 +739,53 @@ The ECO's targets were sized from the change before it was routed:
      - the 59 start nets whose pins the edit changes, one net for each
        repair buffer, and as many again for neighbours that the router moves
        in the same regions
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The grade is release 1.1 closed at an 833 ps ``clk_core``, in the same tile
+and with the same 137-cycle latency. Its sources are a copy, as for 1.1:
+``make grade-sources`` copies release 1.1's patched copy to
+``build/grade/src`` and applies ``grade/grade.patch``, which so far only sets
+the clock in the design file. Its functional SDC is written from 1.x's by
+``grade/period_sdc.py`` (``make grade-sdc``) with the clock and the three
+crossing and reset bounds at 833 ps. The shift SDC stays 1.x's, since shift
+runs at 5 ns in both.
+
+The latency that the locked bench checks fixes the registers on the sample
+path, so the grade can only move logic between them. The budget at 833 ps
+follows from the same uncertainty and port delays as 1.x:
+
+.. list-table:: Budget at 833 ps
+   :header-rows: 1
+
+   * - item
+     - 889 ps
+     - 833 ps
+   * - register to register at SS, before OCV (period less 27 ps)
+     - 862 ps
+     - 806 ps
+   * - input port to register (less 356 ps and 27 ps)
+     - 506 ps
+     - 450 ps
+   * - register to output port (less 400 ps and 27 ps)
+     - 462 ps
+     - 406 ps
+   * - skew at the port registers, 5% of the period
+     - 44.45 ps
+     - 41.65 ps
+
+Timed at 833 ps, release 1.1's layout misses on 7 endpoints, all in gain
+stage 1 of lane 5 (-33.2 ps), and the next classes are port 0's frame logic
+(+8.0 ps) and the output bank writes (+25.8 ps, estimate), as runs/r21 gives
+in full. Each of the levers that r21 sized keeps the register count. The
+output bank read registers can move next to their gain lanes, since the macro
+read ahead of them has over 400 ps to spare (estimate). Gain lane 5's product
+registers can take a later clock, which is the time that r10 had and r14 lost.
+The cells still on LVT on the worst paths can go to SLVT, which put 8 of the
+10 worst over 0 in memory. Recoding the coefficients (radix-4 Booth, say) can
+go into the output half's spare map registers (``GAIN_LAG`` 8,
+``OUT_ADDR_LAG`` 6). ``MAP_LEAD`` stays 3, because the map read edge is seen at
+the ports (doc/design_review.rst, G2). Port 0's frame logic can take no
+register either, so its next states are formed for both values of the phase
+change and the phase change selects last, as the 1.1 ECO already does.

@@ -10,6 +10,62 @@ ASAP7, clocked at 1.125 GHz (889 ps), with COEF_WIDTH = 9.
 
 ![Routed layout, run r14](runs/r14_routed.png)
 
+## Toward release 2.0, the 1.2 GHz grade
+
+Release 2.0 is planned as a 1.2 GHz speed grade (level `brazos_swm_1g2`):
+release 1.1's function, ports, pins, outline and 137-cycle latency, closed at
+an 833 ps `clk_core`. It has not been built. Its limits are locked in
+`signoff/brazos_swm_1g2.limits.toml`. `make grade-sources` writes its copy to
+`build/grade/src` from release 1.1's copy and the grade's own changes in
+`grade/grade.patch`, which so far set the clock to 833 ps. Its configuration,
+`signoff/brazos_swm_1g2.toml`, serves the source checks until the grade has a
+layout.
+
+The testbench now runs at the grade's clock, so that it can be locked
+(run r22). At 833 ps a pclk period is 12 core periods and 4 ps, so the core
+edges that can serve a read keep their slot modulo 4 for about 208 pclk
+cycles. The `swaps` run searched 400 pclk cycles for a read at the landing
+edge of a swap and found none on a correct design. When the present frame
+phase gives no read in reach, the search now moves the phase with a frame
+start at a chosen slot while no swap is pending. Every check of the run is
+kept, and its schedule at 889 ps is unchanged. The change is in the bench part
+of `eco/swaps.patch`, whose RTL and model parts are as they were. `tb/`
+changed only in its runner, which now takes a source folder and a period, and
+`eco/release_1_0.sha256` was renewed for it. At commit 74bd171 the bench,
+coverage (100% of lines and branches), mutants (29 of 30 and 20 of 20) and
+gate simulation pass at 833 ps under the grade's configuration and at 889 ps
+under release 1.1's, and `make eco-mutants` kills 17 of 17 at both periods.
+The bench's figures at 889 ps did not move, so `runs/signoff.csv` is
+unchanged.
+
+Release 1.1's layout, timed at 833 ps with everything else as signed off,
+misses by 33.2 ps on 7 endpoints, all in gain stage 1 of lane 5, with 129.3
+ps in total (run r21). Sign-off's own extraction gives the same figures. The
+worst paths run from output bank 5's read registers, 88 um from their gain
+lane, into the upper partial products. The 21.6 ps lost between r10
+(+44.4 ps) and r14 (+22.8 ps) on the same RTL and placement came from the
+routing of the clock root net, which in r10 clocked gain lane 5 late. An
+exact rebuild of r10 from its commit showed it.
+
+| class, `func` setup at SS | worst at 889 ps | worst at 833 ps | endpoints under 0 at 833 ps |
+|---|---|---|---|
+| gain stage 1 | +22.8 ps | -33.2 ps | 7 |
+| port 0's frame logic | +64.0 ps | +8.0 ps | 0 |
+| output bank writes (estimate) | +81.8 ps | +25.8 ps | 0 |
+| gain stage 2 and output register | +140.6 ps | +84.6 ps | 0 |
+| crossbar stages | +168.7 ps | +112.7 ps | 0 |
+| map distribution | +190.5 ps | +134.5 ps | 0 |
+| swap state and count | +297.1 ps | +241.1 ps | 0 |
+| macro reads (estimate) | +385.3 ps | +329.3 ps | 0 |
+
+Hold at FF stays +1.26 ps, and the port-register skew at SS is 18.6 ps
+against the 41.65 ps that 5% of 833 ps allows. The project's checks that read
+`rtl/` or the 889 ps SDC take the source folder, SDC and period as arguments,
+with 1.0's as defaults: the bank-pair probe and the reset-X run
+(`make grade-dprobe`, `make grade-reset-x`), the timing triage and known-risk
+scripts (`TRIAGE_SDC_FUNC`, `TRIAGE_PERIOD`, `RISK_SDC`), and the bench runner
+(`tb/run_local.sh --src DIR --period NS`, `make grade-bench`).
+
 ## Release 1.1
 
 Release 1.1 is commit 3ca528b. It adds one register, `SWAPS` at 0x020, which
@@ -27,7 +83,9 @@ The ECO added 128 cells (120 of logic and 8 count flops) and moved, removed or
 resized none. Sign-off counts 215 rerouted nets of 48,608: the 128 new ones,
 the 60 that the ECO routed again, and 27 neighbours that the router moved.
 Timing is 1.0's at its worst corners (setup +22.8 ps at SS, hold +1.26 ps at
-FF, both modes), and no port, pin or view shape changed. rtl/, tb/,
+FF, both modes), and no port, pin or view shape changed. Port 0's frame logic
+lost 34.8 ps of its setup slack to the ECO, which put 9 more loads on the
+port's buffer net, and keeps +64.0 ps at SS (run r21). rtl/, tb/,
 constraints/ and flow/ are as they were at 1.0 (`make eco-release-check`),
 and the change is the patch `eco/swaps.patch` with the ECO's own scripts in
 `eco/`. doc/integration.rst says what changed for chip integration.
@@ -129,7 +187,12 @@ not adopted (runs/r15).
 - The `swaps` bench run's reads at a completion edge assume that the core
   serves a request at the third core edge after the pclk edge that starts it.
   The interface allows the fourth, where those reads would fail on a correct
-  design.
+  design. They stay so, because from the ports a core that serves at the
+  fourth edge looks like one whose count steps an edge early: a bench that
+  took either value let the SWAPS mutant `read_after_edge` survive (run r22).
+- 1.0's `swap_sweep` run fails at 0.875 ns, where a pclk period is exactly
+  80/7 core periods and the swap arrivals cover only 28 of the 64 slots. It
+  passes at 833 and 889 ps, so `tb/brazos_swm_tb.sv` is unchanged (run r22).
 - Sign-off's `rtl` check leaves top bits of the gain sums to 20,000 random
   cycles: four on r14 (`u_gain[0].sum_q[14]`, `u_gain[1].sum_q[14]`,
   `u_gain[2].sum_i[13]` and `u_gain[7].sum_i[13]`), and six on r19, whose
@@ -139,7 +202,13 @@ not adopted (runs/r15).
   hard in `1_2_yosys.v`. The platform's adder map makes the proof complete but
   costs the partial products about 40 ps of setup, and is not in use until that
   is won back (runs/r13).
-- Setup at SS keeps 22.8 ps, against 44.4 ps on r10.
+- Setup at SS keeps 22.8 ps, against 44.4 ps on r10. The difference is the
+  routing of the clock root net (run r21). What moved that net between the two
+  runs, which differ in 4,116 hold buffers and in scan order, is not isolated.
+- The project's own shift-mode triage leaves the registers behind clock gates
+  whose enable is held at 1 untimed, as OpenSTA does, so it sees 6,696 shift
+  endpoints against 11,891 in `func`. Shift figures in the records are
+  sign-off's.
 - DRC covers the command's draw of 54 of the 266 windows.
 - No DEF reader has parsed the scan DEF. Its chains equal those that
   `tests/scan/scan_shift.py` traces in the final netlist.
@@ -166,12 +235,17 @@ changed area, and `make eco-final-scripts` runs the project's scripts on its
 final database. CI also runs the ECO configuration's lock, design, bench,
 coverage and mutants on the patched copy, the model tests and the mutant
 check of the new logic (`make eco-mutants`), and the check that the 1.0
-sources are unchanged. `make known-risks`, `make congestion` and
+sources are unchanged. For the grade it runs the source checks of
+`signoff/brazos_swm_1g2.toml` at 833 ps, the bank-pair probe and the reset-X
+run on the grade's copy, and the check that the grade's SDC matches its
+generator (`make grade-sdc-check`). `make ci` runs these checks side by side,
+`CI_JOBS` at a time (6 by default). `make known-risks`, `make congestion` and
 `make pictures` measure the plan's known risks on the final layout and draw
 their pictures into `doc/`. `make signoff` builds to GDS, writes the
 hand-off views, runs the whole `signoff run` and then the project's scripts on
 the final database. Runs go to `build/`. The bench alone runs
-with `tb/run_local.sh`, and the model's cases are regenerated with
+with `tb/run_local.sh` (`--src` for a patched copy, `--period` for another
+clock), and the model's cases are regenerated with
 `python3 model/gen_cases.py`.
 
 ## Hand-off
@@ -209,5 +283,6 @@ pictures, and Python 3 with NumPy.
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, scan, grid and tap scripts |
 | `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`) |
-| `signoff/` | the sign-off configurations (1.0, and 1.1 in `signoff/eco`) and the locked limits |
+| `grade/` | the 1.2 GHz grade's own changes: its patch on release 1.1's copy and its functional SDC |
+| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, and the grade's) and the locked limits of 1.x and of the grade |
 | `runs/` | the run table and a record of each run that decided something |
