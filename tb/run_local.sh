@@ -28,7 +28,7 @@ done
 if [ "$src" = . ]; then
   out=${BENCH_OUT:-$root/build/tb_scratch}
 else
-  slug=$(realpath --relative-to="$root" "$src" | sed -e 's|^build/||' -e 's|/|_|g')
+  slug=$(realpath -s --relative-to="$root" "$src" | sed -e 's|^build/||' -e 's|/|_|g')
   out=${BENCH_OUT:-$root/build/tb_scratch_$slug}
 fi
 
