@@ -179,7 +179,7 @@ off. The read register picks the half with the slot's low bit.
 
 The macro area is 6,981 um2 with 36 clock pins (two per 64x64). The kit's
 simulation models have the wrong ports (fakeregfile) or OR new data into the
-old, so the testbench uses our own models in ``tb/models``.
+old, so the testbench uses the project's own models in ``tb/models``.
 
 Map control
 -----------
@@ -426,7 +426,7 @@ same channels between the macro columns. Every cycle the crossbar moves 192
 bits from the input banks to the output banks, and the map word fans out
 from two macros to all sixteen banks and the gain lanes. Finally, the
 read-to-write bound must hold for the farthest bank pair as for the nearest.
-Here we give each risk as measured on the routed layout of run r14, the
+Each risk is given here as measured on the routed layout of run r14, the
 release layout.
 
 The figures come from three targets, which renew this section on a later
@@ -607,7 +607,7 @@ banks, the eight lane selects and the coefficients of the eight gain lanes.
 The other 16 bits of the word are the slot's low bit, which goes to each read
 register's half select. The placer puts each last register near its
 destination, so the distance is covered by the register to register hop before
-it. We count the buffers (BUF and HB cells) of the worst setup path of each
+it. The table counts the buffers (BUF and HB cells) of the worst setup path of each
 step.
 
 .. list-table:: Map word to the nearest and farthest destinations

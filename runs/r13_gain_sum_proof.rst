@@ -4,7 +4,7 @@ r13: the four gain sum bits that sign-off leaves to random cycles
 The records of r05 and r07 put the four unproved gain sum bits under
 ``equiv``. They belong to ``rtl``, which compares the layout with the RTL.
 On a copy of r10's results, ``equiv`` proves all 16,990 compare points
-against ``1_2_yosys.v`` at every stage we gave it (``3_place``,
+against ``1_2_yosys.v`` at every stage it was given (``3_place``,
 ``4_1_cts``, ``5_1_grt`` and ``6_final``), and ``rtl`` on ``6_final`` reports::
 
    note: not a full proof: 4 of 16990 compare points rest on 20000 random cycles
@@ -43,7 +43,7 @@ sign-off builds from the RTL. Both trials below support this.
 Trials
 ------
 
-Both trials started from synthesis in our own build folder with
+Both trials started from synthesis in a build folder of their own with
 ``NUM_CORES=4``.
 
 With the platform's adder map (``ADDER_MAP_FILE`` left at the platform's

@@ -1,9 +1,9 @@
 r18: hold ECO on the release layout, routing the touched nets only
 ===================================================================
 
-We took copies of release 1.0's routed database, repaired hold there with the
-margin raised to 5 and to 8 ps, and routed only the nets that the repair
-touched. The rest of the layout kept its wires. Variants eco5 and eco8 started
+Copies of release 1.0's routed database had hold repaired with the
+margin raised to 5 and to 8 ps, and only the nets that the repair touched
+were routed again. The rest of the layout kept its wires. Variants eco5 and eco8 started
 from the router's result before fill (``5_2_route.odb`` of r17), and ecofill
 repeated eco8 from the database with fill (``5_3_fillcell.odb``). All three
 went on through fill, the final report and the GDS with the flow's own steps,
@@ -99,8 +99,8 @@ DRC, LVS and timing groups passed on it (12 checks, ``hold_slack_ns=0.005383``).
 Cause of the three failures in r14
 ----------------------------------
 
-Extraction in the writing session re-encodes every wire of the database. We
-read 1.0's ``5_2_route.odb``, wrote a DEF, ran ``extract_parasitics``, and
+Extraction in the writing session re-encodes every wire of the database. A
+session read 1.0's ``5_2_route.odb``, wrote a DEF, ran ``extract_parasitics``, and
 wrote a DEF again in the same session. In the second DEF the wiring of 48,221
 of the 48,223 routed nets had changed, 74,337 of the router's 74,366 patch
 rectangles (``RECT``) were gone, and 3,714 points of the form
@@ -124,8 +124,8 @@ router read the re-encoded wires of every untouched net. The router keeps the
 existing wires of a net for iterations 0 to 2 and routes only the nets without
 one (``RipUpMode::INCR`` in ``FlexDR::main``), which is what an ECO needs.
 Under the extraction rule the same form of ECO ended clean in four iterations,
-from 29 violations after iteration 0 (eco5) and 51 (eco8). We then ran r14's
-form again on eco5's functional-session database: ``extract_parasitics`` in
+from 29 violations after iteration 0 (eco5) and 51 (eco8). r14's
+form was then run again on eco5's functional-session database: ``extract_parasitics`` in
 the session, the wires of the same five nets destroyed, and
 ``detailed_route``. Iteration 0 ended with 1,197,669 violations and the
 session died with a segmentation fault, against 1,197,922 and exit 139 in

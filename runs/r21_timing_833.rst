@@ -2,7 +2,7 @@ r21: release 1.1 timed at 833 ps
 ================================
 
 The 1.2 GHz grade must close the release 1.1 block at an 833 ps clk_core, so
-we timed release 1.1's routed layout against the grade's functional
+release 1.1's routed layout was timed against the grade's functional
 constraints before choosing any lever. The database is the one that r19 built
 and r20 rebuilt (``build/flow/results/asap7/brazos_swm/eco/6_final.odb`` with
 the flow's ``6_final.spef``), and nothing in it was changed. The constraints
@@ -421,7 +421,7 @@ From r10 to r14
 
 Setup fell from +44.4 ps (r10) to +22.8 ps (r14) on the same RTL and the same
 synthesized netlist. The worst path moved from ``u_out_bank[5].sample[18]``
-to ``sample[21]``, both into ``u_gain[5]/high_ii[13]``. We timed both pairs on
+to ``sample[21]``, both into ``u_gain[5]/high_ii[13]``. Both pairs were timed on
 both layouts at 889 ps with the layouts' own SPEF files:
 
 .. list-table::
@@ -508,7 +508,7 @@ lane 6 from +93.4 to +68.2 ps, while the other five lanes moved by less than
 
 r10 itself: the layout kept as ``flow_r10`` beside the release build was built
 on Dec 21, and its sign-off figures equal r10's record (setup +44.368 ps, wire
-length 266,035 um, power 97.821 mW). We rebuilt r10 from commit 8c19af1 in a
+length 266,035 um, power 97.821 mW). r10 was rebuilt from commit 8c19af1 in a
 clean clone with an empty ``HOME`` (``make finish``, 8 threads, 31 minutes).
 Its ``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``,
 ``6_final.def`` and ``6_final.v`` equal that layout's byte for byte, its SPEF

@@ -3,7 +3,7 @@ r22: release 1.1's testbench at 833 ps
 
 The 1.2 GHz grade is release 1.1 closed at an 833 ps clk_core, and it is
 built against release 1.1's testbench, locked after it runs at the grade's
-clock. We ran the whole bench of release 1.1 at ``+period_ns=0.833`` and at
+clock. The whole bench of release 1.1 ran at ``+period_ns=0.833`` and at
 0.889: 1.0's 11 runs on 1.0's RTL with ``tb/run_local.sh``, and all 12 runs on
 the patched copy through sign-off, with ``signoff/brazos_swm_1g2.toml`` at
 833 ps and ``signoff/eco/brazos_swm.toml`` and ``signoff/brazos_swm.toml`` at
@@ -48,7 +48,7 @@ phase only one of the two offsets is in reach (residue 2 for the landing edge,
 residue 3 the next residue-2 window opens 417 to 629 pclk cycles later, past
 the 400 cycles that the search tried. The design is not at fault.
 
-We ran the old bench over every period from 0.800 to 0.900 ns in 1 ps steps
+The old bench ran over every period from 0.800 to 0.900 ns in 1 ps steps
 (all 12 runs on the patched copy). The swaps run failed with the same message
 at 0.826, 0.833, 0.859, 0.860, 0.875 and 0.885 ns, where a pclk period is near
 a whole number of core periods or a simple fraction of one (80/7 at 875 ps,
@@ -168,10 +168,10 @@ Third or fourth edge
 
 The interface lets the core serve a request at the third or the fourth core
 edge after the pclk edge that starts it. The reads at a completing edge assume
-the third, and we kept them so. From the ports, a correct core that serves at
+the third, and are kept so. From the ports, a correct core that serves at
 the fourth edge and a core that shows the new count one edge early give the
 same reads, so a bench that accepts both values at the completing edge no
-longer checks the edge itself. We tried such a bench on a scratch copy. It
+longer checks the edge itself. Such a bench was tried on a scratch copy. It
 passed, and the SWAPS mutant ``read_after_edge`` (the read returns the count
 as after the edge) survived it, where the bench as committed kills it. The
 third edge is also what the interface's handshake gives when no edge of the
