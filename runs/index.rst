@@ -240,6 +240,17 @@ cells that chain stitching removes.
      - not run
      - 46,753
      - 24,312
+   * - `r23 <r23_release_rebuild_833.rst>`_
+     - 2f830a2 and 069bae6
+     - 9
+     - clean clone, make signoff: 1.0 and 1.1 both SIGNOFF PASS
+     - +22.8
+     - 0
+     - +1.26 (func FF), +1.26 (shift FF)
+     - 0
+     - 0
+     - 46,753
+     - 24,312
 
 Function runs on the RTL:
 

@@ -66,6 +66,13 @@ with 1.0's as defaults: the bank-pair probe and the reset-X run
 scripts (`TRIAGE_SDC_FUNC`, `TRIAGE_PERIOD`, `RISK_SDC`), and the bench runner
 (`tb/run_local.sh --src DIR --period NS`, `make grade-bench`).
 
+After these changes `make signoff` in a clean clone of 069bae6 rebuilt
+releases 1.0 and 1.1 and ended SIGNOFF PASS on both (run r23). CI now runs its
+independent checks side by side (`make ci` with `CI_JOBS` = 6, the 17 SWAPS
+mutant builds four at a time, the flow itself one job at a time). It passed
+in 9m51s alone in a clean clone of 069bae6, and the run when that commit
+landed took 19.4 minutes in CI itself, against 22.5 minutes before (runs r20 and r23).
+
 ## Release 1.1
 
 Release 1.1 is commit 3ca528b. It adds one register, `SWAPS` at 0x020, which
@@ -77,7 +84,9 @@ routing of the rest. At that commit the ECO's sign-off
 RTL, and `--release` passes too (run r19). `make signoff` in a clean clone
 with an empty HOME rebuilt release 1.0, signed it off, applied the ECO and
 signed that off, both SIGNOFF PASS, with both final netlists equal to the
-project's byte for byte (run r20, 77.5 minutes).
+project's byte for byte (run r20, 77.5 minutes). It did so again at commit
+069bae6 on another machine, in 67.2 minutes, where the 14 committed hand-off
+views of 1.0 and 1.1 equal the rebuilt ones byte for byte (run r23).
 
 The ECO added 128 cells (120 of logic and 8 count flops) and moved, removed or
 resized none. Sign-off counts 215 rerouted nets of 48,608: the 128 new ones,
@@ -107,7 +116,8 @@ Release 1.0 is commit fa3c6d7, the layout of run r14. At that commit the whole
 `signoff run` ends SIGNOFF PASS and `signoff run --release` passes (30 checks),
 and `make signoff` in a clean clone with an empty HOME rebuilds the layout, the
 committed hand-off views and the sign-off figures and ends SIGNOFF PASS (run
-r17). Later commits change documents and run records only. The clean rebuild
+r17). Later commits leave 1.0's layout and hand-off views as they were, and
+its clean rebuild at 069bae6 gives the same views (run r23). The clean rebuild
 of the commit before it, bf7b10e, failed routing, DRC and LVS because the hold
 ECO extracted the database in the session that wrote it (run r16).
 
