@@ -232,7 +232,8 @@ ci-checks: model-test sources dprobe reset-x reset-x-fault scan-shift-cases floo
 	cell-mix cell-mix-fault ci-scan early triage-fault eco-release-check eco-release-check-fault \
 	eco-model-test eco-ci-sources eco-mutants eco-mutants-fault grade-sdc-check grade-ci-sources \
 	grade-dprobe grade-dprobe-fault grade-reset-x grade-map-equiv grade-map-equiv-fault grade-early \
-	grade-check-floorplan grade-check-floorplan-fault grade-handoff-same grade-handoff-same-fault
+	grade-check-floorplan grade-check-floorplan-fault grade-handoff-same grade-handoff-same-fault \
+	grade-mux-same grade-mux-same-fault
 
 # Chains are stitched at placement, so CI shifts through them in the placed netlist.
 ci-scan: place
@@ -278,7 +279,10 @@ FINAL = $(RESULTS)/6_final.odb
 signoff: macro-views eco-sources
 	$(MAKE) --no-print-directory -j 2 release-1x-signoff grade-handoff
 	$(GRADE_SIGNOFF) --release
+	$(MAKE) --no-print-directory grade-mux-handoff
+	$(MUX_SIGNOFF) --release
 	$(MAKE) --no-print-directory grade-final-scripts
+	$(MAKE) --no-print-directory grade-mux-final-scripts
 
 release-1x-signoff: macro-views finish
 	$(MAKE) --no-print-directory handoff
@@ -870,27 +874,32 @@ GRADE_HANDOFF = build/grade/handoff
 
 .PHONY: grade-handoff grade-handoff-commit grade-handoff-same grade-handoff-same-fault
 
-grade-handoff: grade-finish
-	mkdir -p $(GRADE_HANDOFF)
-	cp $(GRADE_RESULTS)/6_final.gds $(GRADE_HANDOFF)/brazos_swm.gds
-	cp $(GRADE_RESULTS)/6_final.v $(GRADE_HANDOFF)/brazos_swm.v
-	cp $(GRADE_RESULTS)/6_final.spef $(GRADE_HANDOFF)/brazos_swm.spef
+# $(call GRADE_VIEWS,RESULTS,HANDOFF) writes the views of a grade layout's final database.
+define GRADE_VIEWS
+	mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/brazos_swm.gds
+	cp $(1)/6_final.v $(2)/brazos_swm.v
+	cp $(1)/6_final.spef $(2)/brazos_swm.spef
 	for mode in func shift; do \
 		{ echo "# Copied by make grade-handoff from grade/constraints/brazos_swm_$$mode.sdc"; \
-		cat grade/constraints/brazos_swm_$$mode.sdc; } > $(GRADE_HANDOFF)/brazos_swm_$$mode.sdc || exit 1; \
+		cat grade/constraints/brazos_swm_$$mode.sdc; } > $(2)/brazos_swm_$$mode.sdc || exit 1; \
 	done
-	RESULTS_DIR=$(GRADE_RESULTS) VIEW_LEF=$(GRADE_HANDOFF)/brazos_swm.lef \
+	RESULTS_DIR=$(1) VIEW_LEF=$(2)/brazos_swm.lef \
 		openroad -exit -no_splash flow/abstract.tcl
-	sed '/set_driving_cell/d' grade/constraints/brazos_swm_func.sdc > $(GRADE_HANDOFF)/brazos_swm_views.sdc
+	sed '/set_driving_cell/d' grade/constraints/brazos_swm_func.sdc > $(2)/brazos_swm_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-		RESULTS_DIR=$(GRADE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
-		VIEW_SDC=$(GRADE_HANDOFF)/brazos_swm_views.sdc VIEW_LIB=$(GRADE_HANDOFF)/brazos_swm_$$corner.lib \
+		RESULTS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
+		VIEW_SDC=$(2)/brazos_swm_views.sdc VIEW_LIB=$(2)/brazos_swm_$$corner.lib \
 		openroad -exit -no_splash flow/timing_view.tcl || exit 1; \
 	done
-	RESULTS_DIR=$(GRADE_RESULTS) VIEW_DEF=$(GRADE_HANDOFF)/brazos_swm_scan.def \
+	RESULTS_DIR=$(1) VIEW_DEF=$(2)/brazos_swm_scan.def \
 		openroad -exit -no_splash flow/scan_def.tcl
-	RESULTS_DIR=$(GRADE_RESULTS) VIEW_CSV=$(GRADE_HANDOFF)/brazos_swm_pins.csv \
+	RESULTS_DIR=$(1) VIEW_CSV=$(2)/brazos_swm_pins.csv \
 		openroad -exit -no_splash flow/pin_list.tcl
+endef
+
+grade-handoff: grade-finish
+	$(call GRADE_VIEWS,$(GRADE_RESULTS),$(GRADE_HANDOFF))
 
 grade-handoff-commit:
 	mkdir -p handoff/release_2_0
@@ -916,7 +925,7 @@ grade-handoff-same-fault:
 # grade-clock-skew-shift), and the scripts before it still run.
 GRADE_NETLIST = build/netlist/grade_6_final.v
 
-.PHONY: grade-signoff grade-final-scripts grade-known-risks
+.PHONY: grade-signoff grade-final-scripts grade-known-risks grade-clock-tree-listed grade-clock-tree-listed-fault
 
 grade-signoff: macro-views grade-handoff
 	$(GRADE_SIGNOFF) --release
@@ -932,7 +941,29 @@ grade-final-scripts: grade-sources
 	openroad -python -exit tests/layout/cell_mix.py -- $(GRADE_FINAL)
 	$(MAKE) --no-print-directory known-risks FINAL=$(GRADE_FINAL) RESULTS=$(GRADE_RESULTS) \
 		RISK_SDC=grade/constraints/brazos_swm_func.sdc RISKS=build/grade/risks
-	$(MAKE) --no-print-directory clock-tree CLOCK_ODB=$(GRADE_FINAL) CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory grade-clock-tree-listed
+
+# Release 2.0's clock-tree check is reported and does not stop make signoff: its one listed miss
+# (signoff/pending, grade-clock-skew-shift: skew in shift at SS) is closed in release 2.1. The
+# target passes only while that is the one failing line of the six runs, so any other miss on
+# 2.0's layout still stops it.
+LISTED_LOG ?= build/grade/clock_tree.log
+
+grade-clock-tree-listed:
+	mkdir -p $(dir $(LISTED_LOG))
+	$(MAKE) --no-print-directory clock-tree CLOCK_ODB=$(GRADE_FINAL) CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef \
+		> $(LISTED_LOG) 2>&1; echo "clock-tree exit $$?" >> $(LISTED_LOG)
+	cat $(LISTED_LOG)
+	test "$$(grep -c '^FAIL\|CLOCK FAIL' $(LISTED_LOG))" -eq 2
+	grep -q "^clk_core at SS in shift" $(LISTED_LOG)
+	awk '/^clk_core at/ {run=$$3" "$$5; sub(",", "", run)} /^FAIL/ {print run": "$$1" "$$2}' $(LISTED_LOG) \
+		| grep -qx "SS shift: FAIL skew"
+	@echo "release 2.0: the clock-tree check reports its listed miss only (skew in shift at SS); release 2.1 closes it"
+
+# On release 2.1's layout, where every run passes, the target must fail.
+grade-clock-tree-listed-fault:
+	! $(MAKE) --no-print-directory grade-clock-tree-listed GRADE_FINAL=$(MUX_FINAL) GRADE_RESULTS=$(MUX_RESULTS) \
+		LISTED_LOG=build/grade/clock_tree_listed_fault.log
 
 # The grade's map proof fails on a copy whose next count steps by two.
 .PHONY: grade-map-equiv grade-map-equiv-fault
@@ -1016,3 +1047,110 @@ grade-eco: grade-finish $(GRADE_ECO_RESULTS)/6_final.gds
 
 grade-clock-wires: grade-eco
 	openroad -python -exit grade/tests/clock_wires.py -- $(GRADE_FINAL) $(GRADE_SIGNED)
+
+# Release 2.1: the APB clock mux fed from the trunk
+# A metal-only ECO on release 2.0's final database (grade/mux_eco/eco_wire.py, doc/plan.rst,
+# Release 2.1): the mux's clk_core pin leaves the root net with the root net's landing on it and
+# joins the trunk net above the root buffer by one new segment on free tracks; no router runs and
+# no cell changes. The database is finished (extraction, GDS) in the variant grade_mux, which 2.1's
+# sign-off and views read. MUX_STUB says what becomes of the rest of the root net's stub to the
+# pin: kept, or removed up to the root net's branch point (chosen in runs/r29).
+MUX_VARIANT ?= grade_mux
+MUX_STUB ?= removed
+MUX_RESULTS = $(WORK_HOME)/results/asap7/brazos_swm/$(MUX_VARIANT)
+MUX_OBJECTS = $(WORK_HOME)/objects/asap7/brazos_swm/$(MUX_VARIANT)
+MUX_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/grade/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(MUX_VARIANT)
+MUX_FINAL = $(MUX_RESULTS)/6_final.odb
+MUX_WORK = build/grade/$(MUX_VARIANT)
+
+.PHONY: grade-mux
+
+$(MUX_RESULTS)/5_route.odb: $(GRADE_FINAL) grade/mux_eco/eco_wire.py grade/mux_eco/find.py
+	mkdir -p $(MUX_RESULTS) $(MUX_OBJECTS) $(MUX_WORK)
+	cp -r $(GRADE_OBJECTS)/. $(MUX_OBJECTS)/
+	cp $(GRADE_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_synth.sdc $(GRADE_RESULTS)/5_route.sdc $(MUX_RESULTS)/
+	openroad -python -exit grade/mux_eco/eco_wire.py -- $(GRADE_FINAL) $(MUX_RESULTS)/eco_wire.odb \
+		$(MUX_WORK)/eco_wire.txt --stub=$(MUX_STUB)
+	mv $(MUX_RESULTS)/eco_wire.odb $@
+
+$(MUX_RESULTS)/6_final.gds: $(MUX_RESULTS)/5_route.odb
+	$(MUX_ORFS) do-finish
+	$(MUX_ORFS) do-gds
+
+grade-mux: grade-finish $(MUX_RESULTS)/6_final.gds
+
+# Hand-off views of release 2.1, written as release 2.0's are; the committed copies are in
+# handoff/release_2_1. grade-mux-same shows which equal release 2.0's: the LEF and the pin
+# list must, and the fault target passes only if a pin list with one pin moved fails it.
+MUX_HANDOFF = $(MUX_WORK)/handoff
+MUX_SAME = brazos_swm.lef brazos_swm_pins.csv
+MUX_SIGNOFF = signoff run signoff/mux/brazos_swm_1g2.toml
+
+.PHONY: grade-mux-handoff grade-mux-handoff-commit grade-mux-same grade-mux-same-fault
+
+grade-mux-handoff: grade-mux
+	$(call GRADE_VIEWS,$(MUX_RESULTS),$(MUX_HANDOFF))
+
+grade-mux-handoff-commit:
+	mkdir -p handoff/release_2_1
+	cp $(addprefix $(MUX_HANDOFF)/,$(COMMITTED_VIEWS)) handoff/release_2_1/
+
+grade-mux-same:
+	python3 grade/mux_eco/views_same.py handoff/release_2_0 handoff/release_2_1 \
+		--views $(COMMITTED_VIEWS) --must-equal $(MUX_SAME)
+
+grade-mux-same-fault:
+	rm -rf build/grade/mux_same_fault && mkdir -p build/grade/mux_same_fault
+	cp handoff/release_2_1/* build/grade/mux_same_fault/
+	sed '3s/,[0-9.]*,\([0-9.]*\),\([0-9.]*\),\([0-9.]*\),\([A-Z]\)$$/,1.0000,\1,\2,\3,\4/' handoff/release_2_1/brazos_swm_pins.csv \
+		> build/grade/mux_same_fault/brazos_swm_pins.csv
+	! cmp -s build/grade/mux_same_fault/brazos_swm_pins.csv handoff/release_2_1/brazos_swm_pins.csv || exit 1
+	! python3 grade/mux_eco/views_same.py handoff/release_2_0 build/grade/mux_same_fault \
+		--views $(COMMITTED_VIEWS) --must-equal $(MUX_SAME)
+
+# Sign-off of release 2.1 and the project's scripts on its final database: the scan shift and the
+# four-state reset run on its netlist, the floorplan and placement checks, the reset tree, the SLVT
+# share, the known risks, the clock-tree check at SS, TT and FF in both modes, and the clock-wire
+# check against release 2.0's database with its fault case.
+MUX_NETLIST = build/netlist/grade_mux_6_final.v
+
+.PHONY: grade-mux-signoff grade-mux-final-scripts grade-mux-clock-wires grade-mux-clock-wires-fault
+
+grade-mux-signoff: macro-views grade-mux-handoff
+	$(MUX_SIGNOFF) --release
+
+grade-mux-final-scripts: grade-sources
+	$(MAKE) --no-print-directory reset-x-netlist scan-shift NETLIST_ODB=$(MUX_FINAL) NETLIST=$(MUX_NETLIST)
+	PLACED_ODB=$(MUX_FINAL) $(OPENROAD) tests/floorplan/check_placed.tcl
+	openroad -python -exit tests/floorplan/check_floorplan.py -- $(MUX_FINAL) flow/config.mk
+	RESET_ODB=$(MUX_FINAL) $(OPENROAD) tests/reset_tree/check_reset_tree.tcl
+	openroad -python -exit tests/layout/cell_mix.py -- $(MUX_FINAL)
+	$(MAKE) --no-print-directory known-risks FINAL=$(MUX_FINAL) RESULTS=$(MUX_RESULTS) \
+		RISK_SDC=grade/constraints/brazos_swm_func.sdc RISKS=$(MUX_WORK)/risks
+	$(MAKE) --no-print-directory grade-mux-clock-wires grade-mux-clock-wires-fault
+	$(MAKE) --no-print-directory clock-tree CLOCK_ODB=$(MUX_FINAL) CLOCK_SPEF=$(MUX_RESULTS)/6_final.spef
+
+grade-mux-clock-wires:
+	openroad -python -exit grade/tests/clock_wires.py -- $(GRADE_FINAL) $(MUX_FINAL) --mux-tap
+
+# A copy with one more clock wire moved must fail the check.
+grade-mux-clock-wires-fault:
+	mkdir -p $(MUX_WORK)
+	openroad -python -exit grade/tests/clock_wires_damage.py -- $(MUX_FINAL) $(MUX_WORK)/clock_wires_bad.odb
+	! openroad -python -exit grade/tests/clock_wires.py -- $(GRADE_FINAL) $(MUX_WORK)/clock_wires_bad.odb --mux-tap
+
+# The in-memory table of taps and stub forms on release 2.0's database (runs/r29)
+.PHONY: grade-mux-measure
+grade-mux-measure:
+	grade/mux_eco/measure.sh $(GRADE_FINAL) $(GRADE_RESULTS)/6_final.spef build/grade/mux_measure 6
+
+# Picture of the area that release 2.1's ECO changed
+.PHONY: grade-mux-picture
+grade-mux-picture: grade-mux
+	mkdir -p $(MUX_WORK)
+	klayout -zz -rd lyt=$(MUX_OBJECTS)/klayout.lyt -rd def_file=$(MUX_RESULTS)/6_final.def \
+		-rd mux=$$(openroad -python -exit grade/mux_eco/find_pin.py -- $(MUX_FINAL) 2>/dev/null | tail -n 1 | cut -d: -f1) \
+		-rd tap=clock_trunk_1_net -rd root=clock_root_net -rd png=$(MUX_WORK)/mux_eco.png -r grade/mux_eco/picture.py
+	convert $(MUX_WORK)/mux_eco.png -set comment "Generated by make grade-mux-picture with grade/mux_eco/picture.py" \
+		-define png:exclude-chunks=date,time runs/r29_mux_eco_area.png

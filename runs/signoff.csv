@@ -56,3 +56,22 @@ brazos_swm_1g2,setup_slack_ns,0.012988
 brazos_swm_1g2,synth_cells,43477
 brazos_swm_1g2,timed_endpoints,23792
 brazos_swm_1g2,wire_length_um,281883
+brazos_swm_1g2-mux,bench_cycles,3072
+brazos_swm_1g2-mux,bench_latency_cycles,137
+brazos_swm_1g2-mux,bench_samples_per_cycle,8
+brazos_swm_1g2-mux,bench_traffic_end_ns,45238.3
+brazos_swm_1g2-mux,bench_traffic_start_ns,42793.5
+brazos_swm_1g2-mux,cell_area_um2,5961.81
+brazos_swm_1g2-mux,core_area_um2,24312.1
+brazos_swm_1g2-mux,die_area_um2,24999.9
+brazos_swm_1g2-mux,excepted_endpoints,828
+brazos_swm_1g2-mux,exceptions,10
+brazos_swm_1g2-mux,hold_slack_ns,0.000729
+brazos_swm_1g2-mux,latency_spread_cycles,0
+brazos_swm_1g2-mux,max_delays_ns,0.833
+brazos_swm_1g2-mux,period_ns,0.833
+brazos_swm_1g2-mux,power_mw,103.373
+brazos_swm_1g2-mux,setup_slack_ns,0.013144
+brazos_swm_1g2-mux,synth_cells,43477
+brazos_swm_1g2-mux,timed_endpoints,23792
+brazos_swm_1g2-mux,wire_length_um,281886
