@@ -256,3 +256,80 @@ r28).
      - the grade's ``[[rebuilt]]`` views in ``handoff/release_2_0`` and
        ``make grade-handoff-same``, which finds its LEF and pin list equal to
        1.1's and fails on a pin list with one pin moved (runs r26 to r28)
+
+Release 2.1, the APB clock mux fed from the trunk
+-------------------------------------------------
+
+The plan for release 2.1 (a metal-only ECO on release 2.0's routed database
+that moves the APB clock mux's ``clk_core`` pin from the root net to the
+trunk net) was reviewed before any work on it, and these faults were found.
+Each row is closed by the run that it names (runs r29 and r30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Once the mux pin moves, the root net and the trunk net no longer match
+       their wiring, so incremental routing takes both up again in full;
+       release 1.1's ECO router moved about 27 nets, the trunk among them,
+       and r27's rewired ``clk_core`` and both trunk nets. New wiring on the
+       trunk moves every sink by an unmeasured amount while ``func`` hold at
+       FF stands at +1.6 ps.
+     - serious
+     - No router runs. ``grade/mux_eco/eco_wire.py`` edits the wires
+       directly: the root net's landing on the pin moves to the trunk net
+       whole, and one segment with its vias is drawn on free tracks from the
+       landing to the trunk's nearest shape, every other net's shapes being
+       obstacles; the trunk net's existing paths are not rewritten.
+     - sign-off ``frozen`` with ``base_layers`` (0 changes) and the goal
+       ``nets_rerouted`` at most 2 (2); ``routing`` (0 rule violations),
+       DRC and LVS pass; ``grade/tests/clock_wires.py --mux-tap`` names the
+       one expected difference and fails on a copy with one more clock wire
+       moved (run r29)
+   * - S2
+     - Removing the root net's stub speeds each top branch by the resistance
+       that it shares with the stub times the stub's load, about 2 ps
+       between near and far branches (estimate), against +1.6 ps of ``func``
+       hold at FF.
+     - serious
+     - Both forms were timed in memory at SS and FF before anything was
+       drawn, and both were drawn and extracted. Removing the 7.9 fF stub
+       left ``func`` skew at 64.0/54.8/49.8 ps and gave hold in both modes
+       (``func`` FF +1.80 against +1.52 ps with the stub kept, ``shift`` FF
+       +4.1 against +0.6 ps from the mux's pins), so the stub is removed.
+     - the in-memory table (``make grade-mux-measure``) and the extracted
+       forms in run r29; sign-off ``func`` hold at FF +1.8 ps, setup at SS
+       +13.1 ps
+   * - S3
+     - After the move the launch and capture clocks part at the trunk, so
+       the root buffer is no longer common and its 5% late derate stays in;
+       a screen by earlier arrival undercounts, and a scan reorder cannot
+       mend the functional D pins that the APB registers feed.
+     - serious
+     - The reconnected netlist was timed in memory in ``shift`` at SS and FF
+       with pessimism removal, endpoints listed by kind
+       (``grade/mux_eco/hold_kinds.py``). No endpoint went under 0; no scan
+       hop leaves the 84 pins for another register, and the worst
+       functional D pin (the request synchronizer's first stage) keeps
+       +4.1 ps at FF, so neither a reorder nor cells were needed. No timing
+       exception was added.
+     - the in-memory and extracted tables of run r29; sign-off ``shift``
+       hold at SS, TT and FF +9.6, +9.0 and +0.7 ps
+   * - S4
+     - A reorder of one chain would leave integration with release 2.0's
+       scan DEF, and the clock arrivals move the Liberty views, so
+       integration needs more than GDS, netlist and SPEF.
+     - serious
+     - Every view of 2.1 is rebuilt by ``make grade-mux-handoff`` and
+       committed in ``handoff/release_2_1`` under ``[[rebuilt]]``;
+       ``make grade-mux-same`` shows which equal 2.0's, and
+       doc/integration.rst (Release 2.1) says what changed: the Liberty views
+       at SS and FF, the GDS, netlist and SPEF; not the scan order.
+     - sign-off ``rebuilt``; ``make grade-mux-same`` and its fault case; the
+       scan shift simulation on 2.1's netlist and scan order (runs r29, r30)

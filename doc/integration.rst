@@ -359,3 +359,55 @@ The chip's grid may therefore drop at most 0.52% (3.6 mV) on VDD and 0.61%
 specification's 2%. The top's hold budget must not lean on the block: it keeps
 1.6 ps of hold at FF inside. The macros' timing, power and drop rest on their
 typical-only views, as for 1.x.
+
+Release 2.1, the APB clock mux fed from the trunk
+-------------------------------------------------
+
+Release 2.1 is release 2.0 with one change of wiring: the APB clock mux's
+``clk_core`` input leaves the clock tree's root net and joins the trunk net
+above the root buffer (doc/plan.rst, Release 2.1; run r29). No cell is
+added, removed, moved or resized, and only the two clock nets' wires change;
+its sign-off (``signoff/mux/brazos_swm_1g2.toml``) holds ports, pins, pin
+order, outline and base layers frozen against 2.0's final database. It closes
+the shift-mode skew that 2.0 leaves open (98.6 ps at SS, now 64.0 ps), so a
+chip's scan test at 2.1 sees the APB registers clocked with the rest.
+
+The views are in ``handoff/release_2_1``, written by ``make
+grade-mux-handoff`` and copied by ``make grade-mux-handoff-commit``. ``make
+grade-mux-same`` lists which equal 2.0's. A chip that takes 2.1 in place of
+2.0 takes new:
+
+- the GDS, netlist and SPEF (in ``build/grade/grade_mux/handoff``; the mux
+  pin's net and the two clock nets' wires differ);
+- the Liberty views at SS and FF: 1,571 and 1,567 lines changed, each arc by
+  at most 2.4 ps at SS and 2.1 ps at FF, since the added load on the trunk
+  moves every ``clk_core`` arrival by about 2 ps.
+
+And keeps, byte for byte equal to 2.0's: the LEF and the pin list (and so
+1.1's), both SDCs, and the scan DEF, since the chains were not reordered.
+
+.. list-table:: What differs between the 2.0 and 2.1 layouts (runs r26, r29)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - clk_core insertion and skew in ``func`` (``make clock-tree``)
+     - 311.9 and 64.0 ps at SS, 243.5 and 54.8 at TT, 205.0 and 49.8 at FF
+     - 313.9 and 64.0 ps at SS, 245.4 and 54.8 at TT, 206.8 and 49.8 at FF
+   * - clk_core insertion and skew in ``shift``
+     - 346.5 and 98.6 ps at SS (open), 253.5 and 64.8 at TT, 205.0 and 49.8
+       at FF
+     - 313.9 and 64.0 ps at SS, 245.4 and 54.8 at TT, 206.8 and 54.8 at FF
+   * - hold inside the block at FF
+     - 1.61 ps (func), 1.91 ps (shift)
+     - 1.81 ps (func), 0.73 ps (shift)
+   * - setup at SS in ``func``
+     - +13.0 ps
+     - +13.1 ps
+   * - power on the sustained workload at TT, and static IR drop
+     - 103.37 mW, 1.48% on VDD and 1.39% on VSS
+     - the same
+
+The top's hold budget must not lean on the block: in ``shift`` it keeps
+0.73 ps of hold at FF inside, on a scan input's path to its first flop.

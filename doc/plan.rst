@@ -357,6 +357,15 @@ modes at SS, TT and FF with the extracted parasitics. Its shift-mode skew
 equals sign-off's ``clock_skew`` figure on runs r07 and r09 (82.8 and
 89.2 ps).
 
+The mux's tap differs between the releases. In 1.0, 1.1 and 2.0 the mux's
+``clk_core`` input hangs on the root net, beside the top branches, and on
+2.0's layout its 84 pins come 34.6 ps after every other register at SS
+(98.6 ps of skew in ``shift``, run r26). In 2.1 it hangs on the trunk net
+above the root buffer, ``clock_trunk_1_net``, at the trunk's M5-M6 corner
+next to the trunk buffer's output, by a segment of 57.8 um on M4 to M6 (run
+r29): the 84 pins then come within the other registers' spread, and the skew
+in ``shift`` is 64.0, 54.8 and 54.8 ps at SS, TT and FF.
+
 Timing budget
 -------------
 
@@ -786,7 +795,7 @@ The grade as built
 
 The grade has its own flow configuration, ``grade/config.mk``, which is
 release 1.0's (``flow/config.mk``) with the grade's copy, its SDCs of both
-modes and three steps of its own, in the variant ``grade``:
+modes and two steps of its own, in the variant ``grade``:
 
 - The RTL (``grade/grade.patch``) forms the next swap state, page pointers,
   map-loaded flag and ``SWAPS`` count for both values of the phase change,
@@ -800,10 +809,13 @@ modes and three steps of its own, in the variant ``grade``:
   found by their loads), and moves port 0's 22 frame flops half way to its
   pins. The long wires then fall on the macro reads and on the coefficient
   pipeline, which have the room.
-- ``grade/clock_tree.tcl`` builds release 1.0's tree and then feeds the APB
-  clock mux from the trunk ahead of the root buffer, because in shift the
-  APB registers came 34.6 ps after every other register through it (run
-  r26).
+
+The clock tree is release 1.0's. ``grade/clock_tree.tcl``, which builds it
+and then feeds the APB clock mux from the trunk ahead of the root buffer, was
+tried in run r27 (``GRADE_CLOCK_TREE=1``) and is not in the grade's flow, nor
+is the grade's ECO stage (``make grade-eco``) in the release path: sign-off
+and the views of 2.0 read the flow's final database. Release 2.1 feeds the
+mux from the trunk by a metal-only ECO instead (below).
 
 The levers of r21 that were not needed stayed unused: no later clock on a
 product gate, no SLVT beyond what repair chose, and no coefficient recoding.
@@ -839,3 +851,62 @@ four stages keep their room at 833 ps (run r26, ``make grade-final-scripts``):
 
 The measured latency of the farthest pair is therefore 4 cycles, 3.33 ns at
 833 ps, as for the nearest, and the reserve of D = 5 stays unspent.
+
+Release 2.1, the APB clock mux fed from the trunk
+-------------------------------------------------
+
+Release 2.0's layout leaves one target of the specification open: in
+``shift`` at SS the APB registers and reset synchronizers take ``clk_core``
+through the clock mux 34.6 ps after every other register, and the skew is
+98.6 ps against 80 ps. Release 2.1 closes it with one change of wiring on
+2.0's final database, so that 2.0 keeps rebuilding as it is and nothing else
+is placed or routed again.
+
+``make grade-mux`` runs ``grade/mux_eco/eco_wire.py`` on 2.0's
+``6_final.odb`` and finishes the result (extraction and GDS) in the variant
+``grade_mux``. The script finds the mux pin, the root net and the trunk net
+by query (``grade/mux_eco/find.py``), moves the root net's landing on the pin
+(its vias and short wires on M1 to M4) to the trunk net whole, removes the
+rest of the root net's stub to the pin up to its branch point, draws the new
+segment on free tracks from the landing to the trunk's nearest shape, and
+moves the pin. No router runs, so no other net, and no other clock net, is
+touched; the segment keeps the technology's spacing, line-end and cut rules
+to every other shape, and sign-off's ``routing``, DRC and LVS check it.
+
+The tap and the stub's form were chosen by timing in memory on 2.0's
+database before anything was drawn (``make grade-mux-measure``, run r29): the
+pin moved in a copy of the netlist and of the SPEF, the segment estimated.
+The driver end of the trunk net adds the least to the tree (2 to 5 ps at the
+sinks, against 11 to 14 ps at the root end, where the new load hangs behind
+the trunk's whole resistance), and removing the 7.9 fF stub gives hold in
+both modes without spreading the top branches. The hold that moves against
+the change is on the paths from the 84 pins into the core in ``shift``,
+whose launch now leaves the tree above the root buffer: the request
+synchronizer's first stage keeps +4.1 ps at FF.
+
+.. list-table:: The ECO, sized before the run and as run (r29)
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 2.1
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+   * - nets whose wires change
+     - at most 2
+     - 2: ``clock_root_net`` (landing and stub, 62 shapes), ``clock_trunk_1_net``
+       (landing and segment, 27 shapes)
+   * - new segment
+     - free tracks, preferred directions
+     - M4 2.6 um, M5 17.9 um, M6 37.4 um, one M4-M5 and two M5-M6 vias
+   * - shift skew at SS
+     - at most 80 ps
+     - 64.0 ps
+   * - hold at FF, func and shift
+     - at least 0
+     - +1.8 ps and +0.7 ps
+
+Release 2.1 keeps 2.0's function, RTL, bench, cells, scan order, ports,
+pins, LEF and pin list. Its views are rebuilt and committed in
+``handoff/release_2_1`` (doc/integration.rst, Release 2.1).

@@ -306,6 +306,17 @@ cells that chain stitching removes.
      - 0
      - 47,299 (2.0)
      - 24,312
+   * - `r29 <r29_release_2_1_mux_eco.rst>`_
+     - 72dd855
+     - 9
+     - release 2.1: metal-only ECO on 2.0 feeds the APB clock mux from the trunk; shift skew 98.6 to 64.0 ps; SIGNOFF PASS (--release)
+     - +13.1
+     - 0
+     - +1.81 (func FF), +0.73 (shift FF)
+     - 0
+     - 0
+     - 47,299
+     - 24,312
 
 Function runs on the RTL:
 

@@ -7,9 +7,53 @@ onto 8 output streams through an input time stage (8 two-page 64x64 banks), an
 gain to every output slot. A two-page map in four single-port macros, loaded
 over APB, sets the switching and the gains. The block is one flat level on
 ASAP7 with COEF_WIDTH = 9, in two speed grades: releases 1.0 and 1.1 at
-1.125 GHz (889 ps) and release 2.0 at 1.2 GHz (833 ps).
+1.125 GHz (889 ps) and releases 2.0 and 2.1 at 1.2 GHz (833 ps).
 
 ![Routed layout of release 1.0, run r14](runs/r14_routed.png)
+
+## Release 2.1, the APB clock mux fed from the trunk
+
+Release 2.1 is release 2.0's layout with one change of wiring, made by a
+scripted metal-only ECO on 2.0's final database (`make grade-mux`,
+`grade/mux_eco/eco_wire.py`): the APB clock mux's `clk_core` input leaves the
+clock tree's root net and joins the trunk net above the root buffer. It
+closes the one target that 2.0 leaves open, the `clk_core` skew in `shift` at
+SS, from 98.6 ps to 64.0 ps. No router runs and no cell changes: the root
+net's landing on the mux pin moves to the trunk net whole, the rest of its
+stub to the pin is removed, and one segment (M4 2.6 um, M5 17.9 um, M6
+37.4 um, three vias) is drawn on free tracks to the trunk's corner next to
+the trunk buffer. The tap and the stub's removal were chosen by timing both
+trunk ends and both stub forms in memory before anything was drawn (`make
+grade-mux-measure`; doc/plan.rst, Release 2.1). `signoff run
+signoff/mux/brazos_swm_1g2.toml --release` ends SIGNOFF PASS with 31 checks,
+among them `frozen` with ports, pins, pin order, outline and base layers
+unchanged against 2.0's final database, goals of 0 cells added, removed,
+moved and resized and 2 rerouted nets, `routing`, DRC and LVS (run r29, at
+commit 72dd855, on release 2.0 rebuilt with its final netlist equal to r26's).
+The project's scripts pass on it, the clock-tree check at SS, TT and FF in
+both modes among them, and `grade/tests/clock_wires.py --mux-tap` finds only
+the two clock nets changed, by the landing, the stub and the segment, and
+fails on a copy with one more clock wire moved.
+
+![The changed area of release 2.1: the trunk net (orange) with the new segment from the mux (red, bottom right) across the page-0 map macro on M6 and up to the trunk's corner on M5; the root net in green (run r29)](runs/r29_mux_eco_area.png)
+
+| target | specification | release 2.0 | release 2.1 | from |
+|---|---|---|---|---|
+| clock insertion and skew in `shift`, SRAM pins included | 350 ps, 80 ps | 346.5 and **98.6** ps at SS, 253.5 and 64.8 at TT, 205.0 and 49.8 at FF | 313.9 and 64.0 ps at SS, 245.4 and 54.8 at TT, 206.8 and 54.8 at FF | r26, r29; `make clock-tree` |
+| clock insertion and skew in `func` | 350 ps, 80 ps | 311.9 and 64.0 ps at SS, 243.5 and 54.8 at TT, 205.0 and 49.8 at FF | 313.9 and 64.0 ps at SS, 245.4 and 54.8 at TT, 206.8 and 49.8 at FF | r26, r29; `make clock-tree` |
+| setup at SS with 5% OCV | 833 ps | +13.0 ps `func`, +1,702 ps `shift`; +196.2 ps `func` at FF | +13.1 ps `func`, +1,701 ps `shift`; +195.4 ps `func` at FF | r26, r29; sign-off |
+| hold at SS, TT and FF | met | `func` +8.2, +8.3, +1.6 ps; `shift` +9.9, +8.1, +1.9 ps | `func` +10.6, +9.0, +1.8 ps; `shift` +9.6, +9.0, +0.7 ps | r26, r29; sign-off |
+| port-register skew | 41.65 ps in `func` | 22.3 ps | 22.8 ps | r26, r29; sign-off `clocks` |
+| ECO | metal only | none | cells added, removed, moved, resized 0; 2 nets rewired (`clock_root_net`, `clock_trunk_1_net`) | r29; sign-off `frozen` and `goals` |
+| static IR drop, power | 2% per rail | 1.48% VDD, 1.39% VSS; 103.37 mW (64.29 mW macros, estimate) | the same | r26, r29; sign-off |
+| SLVT share, cells, scan chains | 32%; about 50,000; 16 within 10% | 24.0%; 47,299; 288 to 289 | the same (the scan DEF equals 2.0's) | r26, r29 |
+
+The thinnest figure is hold in `shift` at FF, +0.7 ps on a scan input's path
+to its first flop: the trunk's added load moves every sink about 2 ps later
+at FF (run r29). Power, IR drop and macro timing rest on the typical-only SRAM
+views and are estimates. The views are in `handoff/release_2_1`; the LEF, pin
+list, both SDCs and the scan DEF equal 2.0's, and the Liberty views at SS and
+FF change by at most 2.4 ps an arc (`make grade-mux-same`, doc/integration.rst).
 
 ## Release 2.0, the 1.2 GHz grade
 
@@ -20,7 +64,8 @@ outline and 137-cycle latency, placed and routed afresh and closed at an
 1.1's final database, the whole bench at 833 ps, `gatesim`, `equiv`, `rtl`,
 DRC and LVS, with setup +13.0 ps at SS and hold +1.6 ps at FF, and no ECO.
 The project's scripts pass on it but one: the clock-tree check in `shift` at
-SS (98.6 ps of skew against 80), which stays open (Open items). `make signoff` in a clean clone of 2b9e0fb
+SS (98.6 ps of skew against 80), which stays open on 2.0's layout and is
+closed by release 2.1 (Open items). `make signoff` in a clean clone of 2b9e0fb
 rebuilt releases 1.0, 1.1 and 2.0 in 85.9 minutes and signed all three off
 (SIGNOFF PASS; 2.0 with `--release`), with 2.0's final netlist equal to r26's
 and all 21 committed views equal to the rebuilt ones; it then exits with
@@ -33,16 +78,19 @@ passed in 12m30s beside that run (not timed alone).
 The grade is built from a copy: `make grade-sources` applies
 `grade/grade.patch` to release 1.1's patched copy in `build/grade/src`. Its
 flow (`grade/config.mk`) is release 1.0's with the grade's SDCs of both modes
-and three steps of its own: the select-last form of the swap state, page
+and two steps of its own: the select-last form of the swap state, page
 pointers and `SWAPS` count in the RTL (design review G3, proved equal to 1.1's
-map by `make grade-map-equiv`), the registers that feed one gain lane moved
-beside it and port 0's frame flops moved toward its pins after global
-placement (`grade/place_levers.tcl`), and the APB clock mux fed from the trunk
-ahead of the root (`grade/clock_tree.tcl`). The last violations are repaired
-on the routed database by a scripted ECO stage (`make grade-eco`,
-`grade/eco_repair.tcl` with release 1.1's incremental routing), whose result
-sign-off and the views read. The views are in `handoff/release_2_0`; their
-LEF and pin list equal 1.1's (`make grade-handoff-same`).
+map by `make grade-map-equiv`), and the registers that feed one gain lane
+moved beside it and port 0's frame flops moved toward its pins after global
+placement (`grade/place_levers.tcl`). Its clock tree is release 1.0's, and
+r26 needed no ECO: sign-off and the views read the flow's own final database
+(`grade/config.mk`, and `grade-handoff` and `GRADE_SIGNOFF` in the Makefile).
+Two steps tried in run r27 stay outside the release path: the APB clock mux
+fed from the trunk in the tree step (`grade/clock_tree.tcl`, selected only
+with `GRADE_CLOCK_TREE=1`) and a scripted ECO stage on the routed database
+(`make grade-eco`, `grade/eco_repair.tcl`). The views are in
+`handoff/release_2_0`; their LEF and pin list equal 1.1's (`make
+grade-handoff-same`).
 
 Grade RTL freeze: the grade's RTL is frozen at commit 36faba7, the
 `grade/grade.patch` of runs r26 and r27. A later change needs a reason from a
@@ -250,17 +298,14 @@ not adopted (runs/r15).
 
 ## Open items
 
-- Release 2.0: the project's clock-tree check gives 98.6 ps of clk_core skew
-  in `shift` at SS against its 80 ps (`signoff/pending`,
-  `grade-clock-skew-shift`). The APB registers take clk_core through the
-  clock mux, which release 1.0's tree hangs on the root net, and come 34.6 ps
-  after every other register (run r26). Sign-off's own clock checks pass,
-  and `func` passes at every corner. Feeding the mux from the trunk
-  (`GRADE_CLOCK_TREE=1`) brought the skew to 60.6 ps, but that layout's
-  hold ECO routed the whole design again and left hold and slew misses that
-  the grade's ECO stage did not clear (run r27). `make signoff` therefore
-  ends with this one check failing, after every other check and script has
-  run.
+- Release 2.0's own layout keeps its clock-tree miss: 98.6 ps of clk_core
+  skew in `shift` at SS against the project's 80 ps (`signoff/pending`,
+  `grade-clock-skew-shift`, run r26), because the APB registers take clk_core
+  through the clock mux, which release 1.0's tree hangs on the root net.
+  Release 2.1 closes it on the same layout (64.0 ps, run r29); 2.0 is left as
+  it was. `make signoff` runs 2.0's clock-tree check, prints that one miss and
+  goes on (`make grade-clock-tree-listed`, which fails if anything else on 2.0
+  misses, and is seen to fail on 2.1's layout, where nothing does).
 - The grade's ECO stage (`make grade-eco`, run r27) repairs hold on the
   routed database and routes only the nets that it touches, but repair passes
   by the scan enable net while case analysis holds scan_en, the session with
@@ -341,14 +386,27 @@ run on the grade's copy, the proof of the grade's map against 1.1's
 generator (`make grade-sdc-check`), the grade's flow through placement
 (`make grade-place`) with `signoff run --early` on its placed database and
 the floorplan and placement checks, and the comparison of 2.0's committed
-LEF and pin list with 1.1's (`make grade-handoff-same`). `make ci` runs these checks side by side,
+LEF and pin list with 1.1's (`make grade-handoff-same`), and that of 2.1's
+committed views with 2.0's (`make grade-mux-same`), each with its fault case.
+The clock-wire check's fault case needs two routed databases, so it runs in
+`make signoff`, not in CI. `make ci` runs these checks side by side,
 `CI_JOBS` at a time (6 by default). `make known-risks`, `make congestion` and
 `make pictures` measure the plan's known risks on the final layout and draw
 their pictures into `doc/`. `make signoff` builds releases 1.0 and 2.0 to GDS
 side by side, writes 1.0's hand-off views, runs the whole `signoff run` and
 the project's scripts on 1.0's final database, applies the 1.1 ECO and does
-the same for 1.1, and then signs 2.0 off with `--release` and runs the
-project's scripts on its copy and final database (`make grade-final-scripts`).
+the same for 1.1, and then signs 2.0 off with `--release`, applies the 2.1
+ECO, writes 2.1's views and signs it off with `--release`, and runs the
+project's scripts on the grade's copy and on 2.0's and 2.1's final databases
+(`make grade-final-scripts`, `make grade-mux-final-scripts`). Its exit status
+is 0 only when every release gives SIGNOFF PASS and the scripts of 1.0, 1.1
+and 2.1 pass. Release 2.0's clock-tree check is reported and does not stop
+it: it prints its one listed miss (skew in `shift` at SS), and only another
+miss on 2.0 would stop the run. Release 2.1's stages: `make grade-mux-measure`
+(the in-memory table of taps), `make grade-mux` (the ECO and its GDS),
+`grade-mux-handoff`, `grade-mux-handoff-commit`, `grade-mux-signoff`,
+`grade-mux-final-scripts` (with `grade-mux-clock-wires` and its fault case),
+`grade-mux-same` and `grade-mux-picture`.
 The grade's stages are `make grade-synth`, `grade-floorplan`, `grade-place`,
 `grade-cts`, `grade-grt`, `grade-route`, `grade-finish`, `grade-picture`,
 `grade-picture-route`, `grade-handoff`, `grade-handoff-commit`, and its
@@ -369,9 +427,11 @@ committed, because the project keeps no layout, netlist or parasitics under
 version control. Sign-off's `rebuilt` check compares `handoff/` with a fresh
 `make handoff`, and `make scan-def-fault` shows the scan DEF script stopping
 on a copy of the final database with one chain cut. The views of release 1.1
-are in `handoff/release_1_1` (`make eco-handoff`, `make eco-handoff-commit`)
-and those of release 2.0 in `handoff/release_2_0` (`make grade-handoff`,
-`make grade-handoff-commit`), each checked by its own configuration. The
+are in `handoff/release_1_1` (`make eco-handoff`, `make eco-handoff-commit`),
+those of release 2.0 in `handoff/release_2_0` (`make grade-handoff`,
+`make grade-handoff-commit`) and those of release 2.1 in `handoff/release_2_1`
+(`make grade-mux-handoff`, `make grade-mux-handoff-commit`), each checked by
+its own configuration. The
 views, their figures and the file sizes are described in
 doc/integration.rst.
 
@@ -388,7 +448,7 @@ pictures, and Python 3 with NumPy.
 | folder | contents |
 |---|---|
 | `doc/` | the plan, the interface specification, the integration notes and the design review table |
-| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1` and of 2.0 in `handoff/release_2_0` |
+| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0` and of 2.1 in `handoff/release_2_1` |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model and the case generator |
 | `tb/` | the self-checking bench and the macro simulation models |
@@ -396,6 +456,6 @@ pictures, and Python 3 with NumPy.
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, scan, grid and tap scripts |
 | `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`) |
-| `grade/` | the 1.2 GHz grade's own changes: its patch on release 1.1's copy, the SDCs of both modes, its flow configuration, placement levers, clock tree step and its map proof |
-| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, and the grade's) and the locked limits of 1.x and of the grade |
+| `grade/` | the 1.2 GHz grade's own changes: its patch on release 1.1's copy, the SDCs of both modes, its flow configuration, placement levers and its map proof; the clock tree step and ECO stage of run r27 (outside the release path); release 2.1's metal-only ECO and its measurement in `grade/mux_eco`, and the clock-wire check in `grade/tests` |
+| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, and 2.1 in `signoff/mux`) and the locked limits of 1.x and of the grade |
 | `runs/` | the run table and a record of each run that decided something |
