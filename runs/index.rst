@@ -317,6 +317,17 @@ cells that chain stitching removes.
      - 0
      - 47,299
      - 24,312
+   * - `r30 <r30_release_2_1_rebuild.rst>`_
+     - 72dd855
+     - 9
+     - clean clone, make signoff: 1.0, 1.1, 2.0 and 2.1 (both --release) SIGNOFF PASS, exit 0; 2.0's clock-tree miss reported
+     - +13.1 (2.1)
+     - 0
+     - +1.81 (2.1 func FF), +0.73 (2.1 shift FF)
+     - 0
+     - 0
+     - 47,299 (2.1)
+     - 24,312
 
 Function runs on the RTL:
 

@@ -30,6 +30,12 @@ among them `frozen` with ports, pins, pin order, outline and base layers
 unchanged against 2.0's final database, goals of 0 cells added, removed,
 moved and resized and 2 rerouted nets, `routing`, DRC and LVS (run r29, at
 commit 72dd855, on release 2.0 rebuilt with its final netlist equal to r26's).
+`make signoff` in a clean clone of 72dd855 rebuilt releases 1.0, 1.1, 2.0 and
+2.1 in 101.9 minutes, signed all four off (SIGNOFF PASS; 2.0 and 2.1 with
+`--release`), found all 28 committed views equal to the rebuilt ones and 2.1's
+final netlist equal to r29's, printed 2.0's listed clock-tree miss, and exited
+with status 0 (run r30). CI passed in 12m41s beside that run (not timed
+alone).
 The project's scripts pass on it, the clock-tree check at SS, TT and FF in
 both modes among them, and `grade/tests/clock_wires.py --mux-tap` finds only
 the two clock nets changed, by the landing, the stub and the segment, and
@@ -68,8 +74,9 @@ SS (98.6 ps of skew against 80), which stays open on 2.0's layout and is
 closed by release 2.1 (Open items). `make signoff` in a clean clone of 2b9e0fb
 rebuilt releases 1.0, 1.1 and 2.0 in 85.9 minutes and signed all three off
 (SIGNOFF PASS; 2.0 with `--release`), with 2.0's final netlist equal to r26's
-and all 21 committed views equal to the rebuilt ones; it then exits with
-status 2 at its last step, that clock-tree check (run r28). CI, which now also
+and all 21 committed views equal to the rebuilt ones; it then exited with
+status 2 at its last step, that clock-tree check (run r28). Since release
+2.1, `make signoff` reports that miss and goes on (run r30). CI, which now also
 runs the grade's flow through placement with `--early` and its checks,
 passed in 12m30s beside that run (not timed alone).
 
