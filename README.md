@@ -107,7 +107,7 @@ report, a review row or a failing run.
 |---|---|---|---|
 | clock, setup at SS with 5% OCV | 833 ps | +13.0 ps in `func` (gain stage 1 of lane 1); +196.2 ps at FF; +1,702 ps in `shift` at SS | r26 (grade RTL 36faba7), rebuilt at 2b9e0fb in r28; sign-off |
 | hold at SS, TT and FF | met | `func` +8.2, +8.3, +1.6 ps; `shift` +9.9, +8.1, +1.9 ps | r26, sign-off |
-| clock insertion and skew, SRAM pins included, both modes | 350 ps, 80 ps | `func` 311.9 and 64.0 ps at SS, 243.5 and 54.8 at TT, 205.0 and 49.8 at FF; `shift` 346.5 and **98.6 ps** at SS (open), 253.5 and 64.8 at TT, 205.0 and 49.8 at FF | r26, `make clock-tree` |
+| clock insertion and skew, SRAM pins included, both modes | 350 ps, 80 ps | `func` 311.9 and 64.0 ps at SS, 243.5 and 54.8 at TT, 205.0 and 49.8 at FF; `shift` 346.5 and **98.6 ps** at SS (open on 2.0, closed in 2.1), 253.5 and 64.8 at TT, 205.0 and 49.8 at FF | r26, `make clock-tree` |
 | port-register skew | 5% of the period, 41.65 ps | 22.3 ps (`func`, SS) | r26, sign-off `clocks` |
 | SLVT share of cells | at most 32% | 24.0% (11,208 cells) | r26, `tests/layout/cell_mix.py` |
 | static IR drop per rail | at most 2% | 1.48% on VDD, 1.39% on VSS, at 103.37 mW with 64.29 mW of macros (estimate) | r26, sign-off |
