@@ -61,6 +61,12 @@ for inst in block.getInsts():
         continue
     synthesized_area += um(master.getWidth()) * um(master.getHeight())
 utilization = synthesized_area / core_area
+# A configuration may give its own window (the compact tile's, compact/config.mk);
+# without one the specification's 52% window of release 1.x applies.
+config = open(config_path).read()
+window = re.search(r"^export\s+SWM_UTILIZATION_WINDOW\s*\??=\s*([0-9.]+)\s+([0-9.]+)\s*$", config, re.MULTILINE)
+if window:
+    UTILIZATION = (float(window.group(1)), float(window.group(2)))
 rule("starting utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
      f"{100 * utilization:.1f}% of {core_area:.0f} um2 (cells from synthesis and {len(macros)} macros)")
 

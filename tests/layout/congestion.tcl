@@ -43,24 +43,43 @@ proc between {west east} {
 }
 
 set core [$block getCoreArea]
-set in_west [macro_box {^u_in_bank\\?\[(\d)} {0 2 4 6}]
-set in_east [macro_box {^u_in_bank\\?\[(\d)} {1 3 5 7}]
-set input_channel [between $in_west $in_east]
-set input_channel [lreplace $input_channel 1 1 [$core yMin]]
-set input_channel [lreplace $input_channel 3 3 [$core yMax]]
-set out_columns [lmap pair {{0 4} {1 5} {2 6} {3 7}} {macro_box {^u_out_bank\\?\[(\d)} $pair}]
-set map_west [macro_box {^u_map.*g_page\\?\[(\d)} 0]
-set map_east [macro_box {^u_map.*g_page\\?\[(\d)} 1]
-set map_channel [between [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_low} 0] \
-  [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_low} 1]]
-set map_channel [lreplace $map_channel 3 3 [expr {max([lindex $map_west 3], [lindex $map_east 3])}]]
-set channels [list \
-  "input channel (read registers)" $input_channel \
-  "crossbar west (lanes 0, 1, 4, 5)" [between [lindex $out_columns 0] [lindex $out_columns 1]] \
-  "crossbar east (lanes 2, 3, 6, 7)" [between [lindex $out_columns 2] [lindex $out_columns 3]] \
-  "map word strip" [between [lindex $out_columns 1] [lindex $out_columns 2]] \
-  "map channel" $map_channel \
-  "whole core" [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+if {[info exists ::env(CONGESTION_PLAN)] && $::env(CONGESTION_PLAN) eq "compact"} {
+  # Compact tile: bank pairs in a north and a south row, the map band between them
+  set channels {}
+  foreach {kind first} {in 0 in 2 out 0 out 2 in 4 in 6 out 4 out 6} {
+    set second [expr {$first + 1}]
+    lappend channels "$kind pair $first, $second" \
+      [between [macro_box "^u_${kind}_bank\\\\?\\\[(\\d)" $first] [macro_box "^u_${kind}_bank\\\\?\\\[(\\d)" $second]]
+  }
+  set page_0 [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_low} 0]
+  set page_1 [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_low} 1]
+  set extensions [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_high}]
+  lappend channels "map channel" [between $page_0 $page_1] \
+    "gain area" [list [lindex $extensions 2] [lindex $page_1 1] [$core xMax] [lindex $page_1 3]] \
+    "over map page 0" $page_0 \
+    "whole core" [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set drawn [lrange $channels 0 end-4]
+} else {
+  set in_west [macro_box {^u_in_bank\\?\[(\d)} {0 2 4 6}]
+  set in_east [macro_box {^u_in_bank\\?\[(\d)} {1 3 5 7}]
+  set input_channel [between $in_west $in_east]
+  set input_channel [lreplace $input_channel 1 1 [$core yMin]]
+  set input_channel [lreplace $input_channel 3 3 [$core yMax]]
+  set out_columns [lmap pair {{0 4} {1 5} {2 6} {3 7}} {macro_box {^u_out_bank\\?\[(\d)} $pair}]
+  set map_west [macro_box {^u_map.*g_page\\?\[(\d)} 0]
+  set map_east [macro_box {^u_map.*g_page\\?\[(\d)} 1]
+  set map_channel [between [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_low} 0] \
+    [macro_box {^u_map.*g_page\\?\[(\d)\\?\]\.u_low} 1]]
+  set map_channel [lreplace $map_channel 3 3 [expr {max([lindex $map_west 3], [lindex $map_east 3])}]]
+  set channels [list \
+    "input channel (read registers)" $input_channel \
+    "crossbar west (lanes 0, 1, 4, 5)" [between [lindex $out_columns 0] [lindex $out_columns 1]] \
+    "crossbar east (lanes 2, 3, 6, 7)" [between [lindex $out_columns 2] [lindex $out_columns 3]] \
+    "map word strip" [between [lindex $out_columns 1] [lindex $out_columns 2]] \
+    "map channel" $map_channel \
+    "whole core" [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
+  set drawn [lrange $channels 0 end-2]
+}
 
 # Heat maps
 # One dump for each routing layer and one for all layers, where a gcell shows
@@ -136,7 +155,7 @@ foreach inst [$block getInsts] {
       [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   }
 }
-foreach {name box} [lrange $channels 0 end-2] {
+foreach {name box} $drawn {
   puts $stream "channel,[join [lmap value $box {format %.3f [expr {double($value) / $dbu}]}] ,]"
 }
 set die [$block getDieArea]
