@@ -1248,11 +1248,11 @@ $(COMPACT_RESULTS)/2_1_floorplan.odb: compact/outline.tcl compact/floorplan.tcl 
 $(COMPACT_RESULTS)/3_4_place_resized.odb: grade/place_levers.tcl flow/scan_stitch.tcl flow/scan_ports.sdc
 	rm -f $@
 
-$(COMPACT_RESULTS)/4_1_cts.odb: grade/clock_tree.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl \
+$(COMPACT_RESULTS)/4_1_cts.odb: compact/config.mk flow/clock_tree.tcl flow/clock_repair.tcl flow/scan_restitch.tcl \
 		flow/legalize.tcl flow/scan_ports.sdc
 	rm -f $@
 
-$(COMPACT_RESULTS)/5_1_grt.odb: compact/global_route.tcl flow/global_route.tcl
+$(COMPACT_RESULTS)/5_1_grt.odb: compact/global_route.tcl compact/config.mk flow/global_route.tcl
 	rm -f $@
 
 # The compact tile's triage at 889 ps on its placement (ideal clocks, placement parasitics)

@@ -22,6 +22,11 @@ export PRE_FLOORPLAN_TCL = $(COMPACT_DIR)/outline.tcl
 export MACRO_PLACEMENT_TCL = $(COMPACT_DIR)/floorplan.tcl
 export PDN_TCL = $(COMPACT_DIR)/pdn.tcl
 
+# Rows stop one row further from the macros than in 1.x. The standard-cell
+# M5 straps end 1.14 um from a macro, so at 1.08 um the top rail of a bank
+# channel under a map page kept no via and floated (run r33).
+export MACRO_ROWS_HALO_Y = 1.35
+
 # Signals stay on M2 to M7 (restated for the floorplan check, which reads it here).
 export MAX_ROUTING_LAYER = M7
 
@@ -39,12 +44,16 @@ export PLACE_DENSITY = 0.70
 # release 1.0's scan stitching.
 export PRE_RESIZE_TCL = $(COMPACT_PROJECT_DIR)/grade/place_levers.tcl
 
-# Clock tree: release 1.0's tree with the APB clock mux fed from the trunk
-# (grade/clock_tree.tcl), the tap that release 2.1 took by ECO.
-export PRE_CTS_TCL = $(COMPACT_PROJECT_DIR)/grade/clock_tree.tcl
+# Clock tree: release 1.0's (flow/clock_tree.tcl), with the APB clock mux on
+# the root net. Fed from the trunk, 2.1's tap, the APB registers came 52 ps
+# ahead of every other register in shift at SS, 112.9 ps of skew on the
+# global routes of run r33, because this tree's branches are slower than 2.0's.
 
-# Global routing: release 1.0's settings with the clock nets on M5 to M7 (compact/global_route.tcl)
+# Global routing: release 1.0's settings with the clock nets on M5 to M7 and
+# more of M6 (compact/global_route.tcl), and resistance-aware, which kept the
+# clock nets from detouring over the macros (run r33).
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)/global_route.tcl
+export ENABLE_RESISTANCE_AWARE = 1
 
 # No hold ECO inside the flow: release 1.0's flow/hold_eco.tcl routes the whole
 # design again when it fires. Hold is mended before detailed routing, and a

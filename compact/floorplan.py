@@ -28,11 +28,12 @@ class CompactFloorplan(base.Floorplan):
         if self.rows_end + self.plan["strips"]["minimum_strip"] > self.core_width:
             raise base.FloorplanError(f"bank rows end at {self.rows_end:.2f} um, leaving under a strip of the "
                                       f"{self.core_width:.2f} um core")
-        north = self.core_height - bank_height
+        corridor = rows["edge_corridor"]
+        north = self.core_height - bank_height - corridor
         west, east = rows["orientation"]
         for group, names, first_pair in ((rows["input"], inputs, 0), (rows["output"], outputs, 2)):
             for port, name in enumerate(names):
-                row_y = north if port < 4 else 0
+                row_y = north if port < 4 else corridor
                 x = pair_x[first_pair + (port % 4) // 2]
                 if port % 2 == 0:
                     self.place(group, name, x, row_y, west)
@@ -45,7 +46,7 @@ class CompactFloorplan(base.Floorplan):
         extensions = self.macros(band["extensions"], 2)
         map_width, map_height = self.size(band["macros"])
         extension_width, extension_height = self.size(band["extensions"])
-        middle = (bank_height + north) / 2
+        middle = (corridor + bank_height + north) / 2
         self.map_channel_west = band["west_strip"] + map_width
         self.map_channel_east = self.map_channel_west + band["channel"]
         page_1_end = self.map_channel_east + map_width
@@ -62,16 +63,15 @@ class CompactFloorplan(base.Floorplan):
         row_boxes = [self.boxes[name] for name in inputs + outputs]
         south_top = max(box[3] for box in row_boxes if box[1] < self.core[1] + (north / 2) * self.dbu)
         north_bottom = min(box[1] for box in row_boxes if box[1] >= self.core[1] + (north / 2) * self.dbu)
-        self.band_blockages = self.band_gaps(pages + extensions, south_top, north_bottom)
-        self.blockages += self.band_blockages
+        self.blockages += self.band_gaps(pages + extensions, south_top, north_bottom)
         self.pins = self.pin_plan()
 
     # Gaps between the map band and the bank rows
-    # The narrow-gap rule blocks only where two macros overlap, so the mouths
-    # of the bank channels under and over a map page stayed open, and the top
-    # rail of such a pocket under page 0 floated: its M5 straps stop in the
-    # page's halo. Every map-band macro's whole width is blocked up to a row
-    # that lies nearer than a tapped strip.
+    # The narrow-gap rule blocks only where two macros overlap, so pockets
+    # under and over a map page stayed open beside the bank channels, and the
+    # top rail of one floated (run r31). Every map-band macro's whole width is
+    # blocked up to a row nearer than a tapped strip, and the tap step cuts
+    # the rows under the blockage.
     def band_gaps(self, names, south, north):
         limit = base.tcl_round(self.plan["strips"]["minimum_strip"] * self.dbu)
         found = []
@@ -92,10 +92,6 @@ class CompactFloorplan(base.Floorplan):
         summary = (f'puts "Compact tile: bank rows end at {self.rows_end:.2f} um, map band ends at '
                    f'{self.map_band_end:.2f} um, {self.core_width - self.map_band_end:.2f} um east of it"')
         lines = [summary if line.startswith('puts "Bands:') else line for line in lines]
-        gaps = " ".join("{" + " ".join(str(value) for value in box) + "}" for box in self.band_blockages)
-        at = lines.index("# Pins")
-        lines[at:at] = ["# Rows over the gaps between the map band and the bank rows, cut by compact/floorplan.tcl",
-                        f"set floorplan_band_gaps {{{gaps}}}", ""]
         return "\n".join(lines) + "\n"
 
 

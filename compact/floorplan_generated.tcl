@@ -5,22 +5,22 @@ set floorplan_die {0 0 161784 115560}
 set floorplan_masters {fakeregfile_64x64 16 fakeram7_64x256 2 fakeram7_64x21 2}
 
 # Macros
-place_macro -macro_name {u_in_bank\[0\].u_ram.u_macro} -location {15.12 86.448} -orientation MY
-place_macro -macro_name {u_in_bank\[1\].u_ram.u_macro} -location {37.583999999999996 86.448} -orientation R0
-place_macro -macro_name {u_in_bank\[2\].u_ram.u_macro} -location {48.114 86.448} -orientation MY
-place_macro -macro_name {u_in_bank\[3\].u_ram.u_macro} -location {70.524 86.448} -orientation R0
-place_macro -macro_name {u_in_bank\[4\].u_ram.u_macro} -location {15.12 1.104} -orientation MY
-place_macro -macro_name {u_in_bank\[5\].u_ram.u_macro} -location {37.583999999999996 1.104} -orientation R0
-place_macro -macro_name {u_in_bank\[6\].u_ram.u_macro} -location {48.114 1.104} -orientation MY
-place_macro -macro_name {u_in_bank\[7\].u_ram.u_macro} -location {70.524 1.104} -orientation R0
-place_macro -macro_name {u_out_bank\[0\].u_ram.u_macro} -location {81.054 86.448} -orientation MY
-place_macro -macro_name {u_out_bank\[1\].u_ram.u_macro} -location {103.518 86.448} -orientation R0
-place_macro -macro_name {u_out_bank\[2\].u_ram.u_macro} -location {114.048 86.448} -orientation MY
-place_macro -macro_name {u_out_bank\[3\].u_ram.u_macro} -location {136.512 86.448} -orientation R0
-place_macro -macro_name {u_out_bank\[4\].u_ram.u_macro} -location {81.054 1.104} -orientation MY
-place_macro -macro_name {u_out_bank\[5\].u_ram.u_macro} -location {103.518 1.104} -orientation R0
-place_macro -macro_name {u_out_bank\[6\].u_ram.u_macro} -location {114.048 1.104} -orientation MY
-place_macro -macro_name {u_out_bank\[7\].u_ram.u_macro} -location {136.512 1.104} -orientation R0
+place_macro -macro_name {u_in_bank\[0\].u_ram.u_macro} -location {15.12 82.176} -orientation MY
+place_macro -macro_name {u_in_bank\[1\].u_ram.u_macro} -location {37.583999999999996 82.176} -orientation R0
+place_macro -macro_name {u_in_bank\[2\].u_ram.u_macro} -location {48.114 82.176} -orientation MY
+place_macro -macro_name {u_in_bank\[3\].u_ram.u_macro} -location {70.524 82.176} -orientation R0
+place_macro -macro_name {u_in_bank\[4\].u_ram.u_macro} -location {15.12 5.424} -orientation MY
+place_macro -macro_name {u_in_bank\[5\].u_ram.u_macro} -location {37.583999999999996 5.424} -orientation R0
+place_macro -macro_name {u_in_bank\[6\].u_ram.u_macro} -location {48.114 5.424} -orientation MY
+place_macro -macro_name {u_in_bank\[7\].u_ram.u_macro} -location {70.524 5.424} -orientation R0
+place_macro -macro_name {u_out_bank\[0\].u_ram.u_macro} -location {81.054 82.176} -orientation MY
+place_macro -macro_name {u_out_bank\[1\].u_ram.u_macro} -location {103.518 82.176} -orientation R0
+place_macro -macro_name {u_out_bank\[2\].u_ram.u_macro} -location {114.048 82.176} -orientation MY
+place_macro -macro_name {u_out_bank\[3\].u_ram.u_macro} -location {136.512 82.176} -orientation R0
+place_macro -macro_name {u_out_bank\[4\].u_ram.u_macro} -location {81.054 5.424} -orientation MY
+place_macro -macro_name {u_out_bank\[5\].u_ram.u_macro} -location {103.518 5.424} -orientation R0
+place_macro -macro_name {u_out_bank\[6\].u_ram.u_macro} -location {114.048 5.424} -orientation MY
+place_macro -macro_name {u_out_bank\[7\].u_ram.u_macro} -location {136.512 5.424} -orientation R0
 place_macro -macro_name {u_map.g_page\[0\].u_low.u_macro} -location {15.12 34.368} -orientation MY
 place_macro -macro_name {u_map.g_page\[1\].u_low.u_macro} -location {62.478 34.368} -orientation R0
 place_macro -macro_name {u_map.g_page\[0\].u_high.u_macro} -location {97.848 58.848} -orientation MY
@@ -28,48 +28,47 @@ place_macro -macro_name {u_map.g_page\[1\].u_high.u_macro} -location {97.848 45.
 puts "Compact tile: bank rows end at 143.78 um, map band ends at 102.30 um, 57.32 um east of it"
 
 # Blockages over narrow gaps
-odb::dbBlockage_create [ord::get_db_block] 15120 114448 23480 114480
-odb::dbBlockage_create [ord::get_db_block] 45944 86448 48114 114448
-odb::dbBlockage_create [ord::get_db_block] 37584 114448 45944 114480
-odb::dbBlockage_create [ord::get_db_block] 48114 114448 56474 114480
-odb::dbBlockage_create [ord::get_db_block] 78884 86448 81054 114448
-odb::dbBlockage_create [ord::get_db_block] 70524 114448 78884 114480
-odb::dbBlockage_create [ord::get_db_block] 15120 29104 23480 34368
-odb::dbBlockage_create [ord::get_db_block] 15120 1080 23480 1104
-odb::dbBlockage_create [ord::get_db_block] 45944 1104 48114 29104
-odb::dbBlockage_create [ord::get_db_block] 37584 29104 45944 34368
-odb::dbBlockage_create [ord::get_db_block] 37584 1080 45944 1104
-odb::dbBlockage_create [ord::get_db_block] 48114 29104 48370 34368
-odb::dbBlockage_create [ord::get_db_block] 48114 1080 56474 1104
-odb::dbBlockage_create [ord::get_db_block] 78884 1104 81054 29104
-odb::dbBlockage_create [ord::get_db_block] 70524 29104 78884 34368
-odb::dbBlockage_create [ord::get_db_block] 70524 1080 78884 1104
-odb::dbBlockage_create [ord::get_db_block] 81054 114448 89414 114480
-odb::dbBlockage_create [ord::get_db_block] 111878 86448 114048 114448
-odb::dbBlockage_create [ord::get_db_block] 103518 114448 111878 114480
-odb::dbBlockage_create [ord::get_db_block] 114048 114448 122408 114480
-odb::dbBlockage_create [ord::get_db_block] 136512 114448 144872 114480
-odb::dbBlockage_create [ord::get_db_block] 81054 29104 89414 34368
-odb::dbBlockage_create [ord::get_db_block] 81054 1080 89414 1104
-odb::dbBlockage_create [ord::get_db_block] 111878 1104 114048 29104
-odb::dbBlockage_create [ord::get_db_block] 103518 1080 111878 1104
-odb::dbBlockage_create [ord::get_db_block] 114048 1080 122408 1104
-odb::dbBlockage_create [ord::get_db_block] 136512 1080 144872 1104
-odb::dbBlockage_create [ord::get_db_block] 15120 81168 23480 86448
-odb::dbBlockage_create [ord::get_db_block] 37584 81168 45944 86448
-odb::dbBlockage_create [ord::get_db_block] 48114 81168 48370 86448
-odb::dbBlockage_create [ord::get_db_block] 70524 81168 78884 86448
-odb::dbBlockage_create [ord::get_db_block] 81054 81168 89414 86448
+odb::dbBlockage_create [ord::get_db_block] 15120 110176 23480 114480
+odb::dbBlockage_create [ord::get_db_block] 45944 82176 48114 110176
+odb::dbBlockage_create [ord::get_db_block] 37584 110176 45944 114480
+odb::dbBlockage_create [ord::get_db_block] 48114 110176 56474 114480
+odb::dbBlockage_create [ord::get_db_block] 78884 82176 81054 110176
+odb::dbBlockage_create [ord::get_db_block] 70524 110176 78884 114480
+odb::dbBlockage_create [ord::get_db_block] 15120 33424 23480 34368
+odb::dbBlockage_create [ord::get_db_block] 15120 1080 23480 5424
+odb::dbBlockage_create [ord::get_db_block] 45944 5424 48114 33424
+odb::dbBlockage_create [ord::get_db_block] 37584 33424 45944 34368
+odb::dbBlockage_create [ord::get_db_block] 37584 1080 45944 5424
+odb::dbBlockage_create [ord::get_db_block] 48114 33424 48370 34368
+odb::dbBlockage_create [ord::get_db_block] 48114 1080 56474 5424
+odb::dbBlockage_create [ord::get_db_block] 78884 5424 81054 33424
+odb::dbBlockage_create [ord::get_db_block] 70524 33424 78884 34368
+odb::dbBlockage_create [ord::get_db_block] 70524 1080 78884 5424
+odb::dbBlockage_create [ord::get_db_block] 81054 110176 89414 114480
+odb::dbBlockage_create [ord::get_db_block] 111878 82176 114048 110176
+odb::dbBlockage_create [ord::get_db_block] 103518 110176 111878 114480
+odb::dbBlockage_create [ord::get_db_block] 114048 110176 122408 114480
+odb::dbBlockage_create [ord::get_db_block] 136512 110176 144872 114480
+odb::dbBlockage_create [ord::get_db_block] 81054 33424 89414 34368
+odb::dbBlockage_create [ord::get_db_block] 81054 1080 89414 5424
+odb::dbBlockage_create [ord::get_db_block] 111878 5424 114048 33424
+odb::dbBlockage_create [ord::get_db_block] 103518 1080 111878 5424
+odb::dbBlockage_create [ord::get_db_block] 114048 1080 122408 5424
+odb::dbBlockage_create [ord::get_db_block] 136512 1080 144872 5424
+odb::dbBlockage_create [ord::get_db_block] 15120 81168 23480 82176
+odb::dbBlockage_create [ord::get_db_block] 37584 81168 45944 82176
+odb::dbBlockage_create [ord::get_db_block] 48114 81168 48370 82176
+odb::dbBlockage_create [ord::get_db_block] 70524 81168 78884 82176
+odb::dbBlockage_create [ord::get_db_block] 81054 81168 89414 82176
 odb::dbBlockage_create [ord::get_db_block] 95728 58848 97848 70048
 odb::dbBlockage_create [ord::get_db_block] 95728 45504 97848 56704
 odb::dbBlockage_create [ord::get_db_block] 97848 56704 103358 58848
-odb::dbBlockage_create [ord::get_db_block] 15120 29104 48370 34368
-odb::dbBlockage_create [ord::get_db_block] 15120 81168 48370 86448
-odb::dbBlockage_create [ord::get_db_block] 62478 29104 95728 34368
-odb::dbBlockage_create [ord::get_db_block] 62478 81168 95728 86448
-
-# Rows over the gaps between the map band and the bank rows, cut by compact/floorplan.tcl
-set floorplan_band_gaps {{15120 29104 48370 34368} {15120 81168 48370 86448} {62478 29104 95728 34368} {62478 81168 95728 86448}}
+odb::dbBlockage_create [ord::get_db_block] 15120 33424 48370 34368
+odb::dbBlockage_create [ord::get_db_block] 15120 81168 48370 82176
+odb::dbBlockage_create [ord::get_db_block] 62478 33424 95728 34368
+odb::dbBlockage_create [ord::get_db_block] 62478 81168 95728 82176
+odb::dbBlockage_create [ord::get_db_block] 97848 70048 103358 82176
+odb::dbBlockage_create [ord::get_db_block] 97848 33424 103358 45504
 
 # Pins
 place_pin -pin_name {in_valid[0]} -layer M4 -location {0 114.012} -force_to_die_boundary
