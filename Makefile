@@ -281,13 +281,20 @@ FINAL = $(RESULTS)/6_final.odb
 
 signoff: macro-views eco-sources
 	$(MAKE) --no-print-directory -j 3 release-1x-signoff grade-handoff compact-release
-	$(GRADE_SIGNOFF) --release
-	$(MAKE) --no-print-directory grade-mux-handoff
+	$(MAKE) --no-print-directory -j 3 release-2-0-signoff release-3-0-signoff grade-mux-handoff
 	$(MUX_SIGNOFF) --release
+	$(MAKE) --no-print-directory -j 3 --output-sync=target grade-final-scripts grade-mux-final-scripts \
+		compact-final-scripts
+
+# The sign-off runs of 2.0 and 3.0 read only finished layouts and write folders of their own,
+# so they run beside 2.1's ECO.
+.PHONY: release-2-0-signoff release-3-0-signoff
+
+release-2-0-signoff:
+	$(GRADE_SIGNOFF) --release
+
+release-3-0-signoff:
 	$(COMPACT_SIGNOFF) --release
-	$(MAKE) --no-print-directory grade-final-scripts
-	$(MAKE) --no-print-directory grade-mux-final-scripts
-	$(MAKE) --no-print-directory compact-final-scripts
 
 release-1x-signoff: macro-views finish
 	$(MAKE) --no-print-directory handoff
@@ -1233,8 +1240,9 @@ compact-picture: compact-place
 	klayout -zz -rd lyt=$(COMPACT_OBJECTS)/klayout.lyt -rd def_file=$(COMPACT_RESULTS)/3_place.odb.def \
 		-rd png=$(COMPACT_REPORTS)/3_place.png -r flow/picture.py
 
-compact-picture-route: compact-finish
-	klayout -zz -rd lyt=$(COMPACT_OBJECTS)/klayout.lyt -rd def_file=$(COMPACT_RESULTS)/6_final.def \
+compact-picture-route:
+	test -f $(COMPACT_FINAL_RESULTS)/6_final.def
+	klayout -zz -rd lyt=$(WORK_HOME)/objects/asap7/brazos_swm/compact_eco/klayout.lyt -rd def_file=$(COMPACT_FINAL_RESULTS)/6_final.def \
 		-rd png=$(COMPACT_REPORTS)/6_final.png -r flow/picture.py
 
 # A changed hook or compact input removes the result of the step that reads it, as for release 1.0.
@@ -1289,8 +1297,8 @@ compact-check-floorplan-fault: compact-place
 
 # Hand-off views of release 3.0, written as release 1.1's are, from the compact tile's final
 # database with 1.x's constraints. The committed copies are in handoff/release_3_0.
-COMPACT_FINAL ?= $(COMPACT_RESULTS)/6_final.odb
-COMPACT_FINAL_RESULTS ?= $(COMPACT_RESULTS)
+COMPACT_FINAL_RESULTS ?= $(COMPACT_ECO_RESULTS)
+COMPACT_FINAL ?= $(COMPACT_FINAL_RESULTS)/6_final.odb
 COMPACT_HANDOFF = $(COMPACT_WORK)/handoff
 
 .PHONY: compact-handoff compact-handoff-commit compact-pins-same compact-pins-same-fault
@@ -1318,10 +1326,10 @@ compact-handoff:
 	RESULTS_DIR=$(COMPACT_FINAL_RESULTS) VIEW_CSV=$(COMPACT_HANDOFF)/brazos_swm_pins.csv \
 		openroad -exit -no_splash flow/pin_list.tcl
 
-# Release 3.0's layout and views in make signoff
+# Release 3.0's layout and views in make signoff: the flow, the ECO stage and the views
 .PHONY: compact-release
 
-compact-release: compact-finish
+compact-release: compact-eco
 	$(MAKE) --no-print-directory compact-handoff
 
 compact-handoff-commit:
@@ -1341,16 +1349,21 @@ compact-pins-same-fault:
 	! cmp -s $(COMPACT_WORK)/pins_swapped.csv handoff/release_3_0/brazos_swm_pins.csv || exit 1
 	! python3 compact/pins_same.py handoff/release_1_1/brazos_swm_pins.csv $(COMPACT_WORK)/pins_swapped.csv
 
-# Hold ECO on the compact tile's routed database
-# The compact flow runs no hold ECO inside detailed routing (compact/config.mk). When the routed
-# layout still misses hold, this stage repairs it with release 1.1's hold rounds (eco/hold_repair.tcl,
-# as in eco-route-trial): a functional session that hands its cells on and a shift session that
-# routes the nets they touched only, then fill, the final report and the GDS in the variant
-# compact_eco, which sign-off and the views then read (COMPACT_FINAL_RESULTS).
+# Timing ECO on the compact tile's routed database
+# The compact flow runs no hold ECO inside detailed routing (compact/config.mk). The last setup and
+# hold misses of the routed layout are repaired by release 1.1's rounds (eco/hold_repair.tcl, as in
+# eco-route-trial): a functional session that hands its cells on and a shift session that routes
+# the nets they touched only. A third session repairs slew and capacitance as well, on extracted
+# parasitics, with the grade's stage (grade/eco_repair.tcl, functional constraints, scan_en held):
+# run r34 left two pins over 320 ps at SS after routing. Then fill, the final report and the GDS
+# in the variant compact_eco, which sign-off and the views read (COMPACT_FINAL_RESULTS).
 COMPACT_ECO_RESULTS = $(WORK_HOME)/results/asap7/brazos_swm/compact_eco
 COMPACT_ECO_ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/compact/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=compact_eco
-COMPACT_ECO_HOLD_MARGIN ?= 3
+COMPACT_ECO_HOLD_MARGIN ?= 1
+# The last session keeps 3 ps: after it at 1 ps, sign-off's extraction read 0.9 ps less hold at FF
+# than the session's own on an input's path to its capture flop (run r34).
+COMPACT_ECO_LAST_HOLD_MARGIN ?= 3
 COMPACT_ECO_ROUND = $(COMPACT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/hold_repair.tcl \
 	SWM_ECO_HOLD_MARGIN=$(COMPACT_ECO_HOLD_MARGIN) \
 	SWM_ECO_SPEF=$(COMPACT_ECO_RESULTS)/5_2_0_detail_route.spef \
@@ -1358,7 +1371,8 @@ COMPACT_ECO_ROUND = $(COMPACT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/hold_repair
 
 .PHONY: compact-eco
 
-$(COMPACT_ECO_RESULTS)/5_2_route.odb: $(COMPACT_RESULTS)/5_2_route.odb eco/hold_repair.tcl eco/incremental.tcl
+$(COMPACT_ECO_RESULTS)/5_2_route.odb: $(COMPACT_RESULTS)/5_2_route.odb eco/hold_repair.tcl eco/incremental.tcl \
+		compact/trunk_rule.tcl grade/eco_repair.tcl
 	mkdir -p $(COMPACT_ECO_RESULTS) $(WORK_HOME)/objects/asap7/brazos_swm/compact_eco
 	cp -r $(COMPACT_OBJECTS)/. $(WORK_HOME)/objects/asap7/brazos_swm/compact_eco/
 	cp $(COMPACT_RESULTS)/1_2_yosys.v $(COMPACT_RESULTS)/1_synth.sdc $(COMPACT_RESULTS)/5_1_grt.sdc $(COMPACT_ECO_RESULTS)/
@@ -1369,7 +1383,15 @@ $(COMPACT_ECO_RESULTS)/5_2_route.odb: $(COMPACT_RESULTS)/5_2_route.odb eco/hold_
 		SWM_ECO_OUTPUT=$(COMPACT_ECO_RESULTS)/5_2_1_eco_func.odb
 	$(COMPACT_ECO_ROUND) RUN_LOG_NAME_STEM=5_2_2_eco_shift SWM_ECO_MODE=shift SWM_ECO_ROUTE=1 \
 		SWM_ECO_INPUT=$(COMPACT_ECO_RESULTS)/5_2_1_eco_func.odb \
-		SWM_ECO_OUTPUT=$(COMPACT_ECO_RESULTS)/5_2_route.odb
+		SWM_ECO_OUTPUT=$(COMPACT_ECO_RESULTS)/5_2_2_eco_shift.odb
+	$(COMPACT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/compact/trunk_rule.tcl RUN_LOG_NAME_STEM=5_2_3_trunk_rule \
+		SWM_FLOW_DIR=$(CURDIR)/flow SWM_PROJECT_DIR=$(CURDIR) \
+		SWM_ECO_IN=$(COMPACT_ECO_RESULTS)/5_2_2_eco_shift.odb SWM_ECO_OUT=$(COMPACT_ECO_RESULTS)/5_2_3_trunk_rule.odb
+	$(COMPACT_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/grade/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_4_eco_slew \
+		SWM_FLOW_DIR=$(CURDIR)/flow SWM_PROJECT_DIR=$(CURDIR) SWM_ECO_HOLD_MARGIN=$(COMPACT_ECO_LAST_HOLD_MARGIN) \
+		SWM_ECO_SETUP_MARGIN=0 SWM_ECO_IN=$(COMPACT_ECO_RESULTS)/5_2_3_trunk_rule.odb \
+		SWM_ECO_SPEF=$(COMPACT_ECO_RESULTS)/5_2_3_trunk_rule.spef SWM_ECO_OUT=$(COMPACT_ECO_RESULTS)/5_2_route.odb \
+		SWM_ECO_SDC=$(CURDIR)/constraints/brazos_swm_func.sdc
 
 $(COMPACT_ECO_RESULTS)/6_final.gds: $(COMPACT_ECO_RESULTS)/5_2_route.odb
 	$(COMPACT_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -3,9 +3,10 @@ name = "brazos_swm_compact"
 design = "build/eco/src/design.json"
 patience = 4
 
-# Release 3.0, the compact tile: release 1.1's sources and constraints, placed and routed afresh (compact/)
+# Release 3.0, the compact tile: release 1.1's sources and constraints, placed and routed afresh (compact/),
+# with its timing ECO on the routed database (make compact-eco)
 [vars]
-results = "build/flow/results/asap7/brazos_swm/compact"
+results = "build/flow/results/asap7/brazos_swm/compact_eco"
 release = "build/flow/results/asap7/brazos_swm/eco"
 
 [files]
