@@ -1329,7 +1329,9 @@ compact-handoff:
 # Release 3.0's layout and views in make signoff: the flow, the ECO stage and the views
 .PHONY: compact-release
 
-compact-release: compact-eco
+compact-release:
+	$(MAKE) --no-print-directory compact-finish
+	$(MAKE) --no-print-directory compact-eco
 	$(MAKE) --no-print-directory compact-handoff
 
 compact-handoff-commit:
