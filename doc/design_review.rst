@@ -333,3 +333,65 @@ Each row is closed by the run that it names (runs r29 and r30).
        at SS and FF, the GDS, netlist and SPEF; not the scan order.
      - sign-off ``rebuilt``; ``make grade-mux-same`` and its fault case; the
        scan shift simulation on 2.1's netlist and scan order (runs r29, r30)
+
+Release 3.0, the compact tile
+-----------------------------
+
+The plan for release 3.0 (release 1.1's function at 889 ps in a tile of at
+most 18,750 um2) was reviewed before the floorplan was drawn, and these
+faults were found. Each row names the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With 1.08 um halos the macros cover 8,749 um2, so 5,660 um2 of cells
+       start at 60.6% of the free area and end near 65% routed, not 55% and
+       60%; 1.0's ``PLACE_DENSITY`` of 0.60 is below that and global
+       placement refuses it, and 1.x's floorplan check holds 50.5% to 53.5%.
+     - serious
+     - The plan states densities with the halos; the compact tile places at
+       0.70 and its floorplan check reads a window of 68% to 72% from
+       ``compact/config.mk``.
+     - placements of runs r31, r33 and r34 at 69.7% starting utilization;
+       ``make compact-check-floorplan`` and its fault case, which fails on
+       the damaged copy and on 1.x's window
+   * - C2
+     - The macros keep their own grid, so the cells' current per um2 of free
+       area rises by 1.67, and the hot spot follows cell density: about
+       2.37% on VDD and 2.28% on VSS with 1.x's grid, over 2%.
+     - serious
+     - M8 and M9 every 5.4 um first; the estimate at placement then still
+       read 1.503% on VSS (run r31), so the standard-cell M5 straps come
+       every 2.7 um and the M7 straps every 5.4 um.
+     - ``make compact-ir-estimate`` at placement (r31, r33: 0.660% on VDD and
+       0.649% on VSS); sign-off's ``ir`` on the routed tile, 0.83% on VDD and
+       0.80% on VSS (r34)
+   * - C3
+     - ``PAIR_DELAY`` 5 makes the latency 138 and adds a crossbar stage, so
+       the locked bench, ``equiv`` and ``rtl`` against 1.1's sources fail.
+     - serious
+     - D stays 4; no pair in the compact core lies farther apart than its
+       196 um diagonal.
+     - the bank-pair probe and ``make known-risks`` on the compact tile: D =
+       4 for all 64 pairs, the farthest 198.1 um apart with +329.2 ps or more
+       in every stage at SS; the bench's 137 cycles in sign-off (r34)
+   * - C4
+     - r14's worst ``func`` path runs from an output bank's read register
+       88 um to its gain lane, then come the lane coefficients; at 1.67
+       times the cell density the gain lanes fail first, and the plan's
+       watch list started elsewhere.
+     - serious
+     - Gain stage 1 and its coefficients head the watch list; each output
+       pair's channel opens toward the gain area, and release 2.0's
+       placement step (``grade/place_levers.tcl``) is taken.
+     - the triage by class at placement (r31 +72.8 ps, r33 +25.5 ps, gain
+       stage 1 worst both times), at global route (+0.9 ps) and on the routed
+       layout (-10.4 ps, one endpoint of gain stage 1, mended by the ECO
+       stage); sign-off +8.8 ps (r34)

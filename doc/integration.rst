@@ -411,3 +411,64 @@ And keeps, byte for byte equal to 2.0's: the LEF and the pin list (and so
 
 The top's hold budget must not lean on the block: in ``shift`` it keeps
 0.73 ps of hold at FF inside, on a scan input's path to its first flop.
+
+Release 3.0, the compact tile
+-----------------------------
+
+Release 3.0 is release 1.1's function at 889 ps in a tile three quarters of
+1.x's size: 161.784 x 115.560 um (18,696 um2) against 186.678 x 133.920 um
+(doc/plan.rst, Release 3.0; runs r31 to r34). The ports, their edges and
+their order along each edge are 1.1's; sign-off holds ports and pin order
+frozen against 1.1's final database, and ``make compact-pins-same`` finds the
+pin list equal to 1.1's edge by edge and in order. The positions are new:
+on the west and east edges each port has 14.18 um for its 26 pins, at a
+pitch of 0.528 um (1.x: 0.624 um), port 0 at the north; the 118 south pins
+keep their 0.384 um pitch, centred 56.5 um from the southwest corner, and
+``clk_core`` stays at the southwest corner.
+
+The views are in ``handoff/release_3_0``, written by ``make
+compact-handoff`` from the final database of the ECO stage and copied by
+``make compact-handoff-commit``; ``signoff/brazos_swm_compact.toml`` checks
+them under ``rebuilt``. The GDS, netlist and SPEF stay in
+``build/compact/handoff``. A chip that takes 3.0 in place of 1.1 takes new:
+
+- the LEF, with the new outline, pin positions and M9 supply straps every
+  5.4 um (29 VDD and 30 VSS pin shapes);
+- the pin list, with the same pins on the same edges at new positions;
+- Liberty views at SS and FF, timed on the new layout;
+- a scan DEF: the chains are stitched afresh, 288 to 289 flops each;
+- the GDS, netlist and SPEF.
+
+The two SDCs are 1.x's, with a header of their own.
+
+.. list-table:: What differs between the 1.1 and 3.0 layouts (runs r19, r34)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 3.0
+   * - die
+     - 186.678 x 133.920 um, 25,000 um2
+     - 161.784 x 115.560 um, 18,696 um2
+   * - clk_core insertion and skew, both modes (``make clock-tree``)
+     - 305.5 and 49.5 ps at SS
+     - 317.8 and 59.7 ps at SS, 247.2 and 49.7 ps at TT, 206.7 and 44.6 ps
+       at FF
+   * - hold inside the block at FF
+     - 1.26 ps
+     - 1.6 ps in both modes
+   * - setup at SS in ``func``
+     - +22.8 ps
+     - +8.8 ps
+   * - power on the sustained workload at TT, and static IR drop
+     - 96.55 mW, 1.42% on VDD and 1.37% on VSS
+     - 98.25 mW (60.32 mW in the macros), 0.83% on VDD and 0.80% on VSS
+
+The block's own drop stays under 1.x's, so the chip keeps at least the
+share that the section Power and IR drop gives its grid: at most 0.58%
+(4.1 mV) on VDD and 0.63% (4.4 mV) on VSS at the block's straps, with
+1.17% and 1.20% in hand if the chip holds every cell to 2%. The grid is
+denser than 1.x's (M5 straps every 2.7 um over the cells, M7, M8 and M9 every
+5.4 um), and the chip's grid joins it on M9 as before. The top's hold budget
+must not lean on the block, which keeps 1.6 ps of hold at FF inside. The
+macros' timing, power and drop rest on their typical-only views, as for 1.x.

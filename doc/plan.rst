@@ -921,9 +921,12 @@ sources are release 1.1's patched copy (``build/eco/src``) with no change, its
 constraints are 1.x's of both modes, and its synthesized netlist equals
 release 1.1's. D stays 4 and the latency 137 cycles: D = 5 would make the
 latency 138 and add a crossbar stage, which the locked bench, ``equiv`` and
-``rtl`` reject (doc/design_review.rst, C3), and no bank pair in a core of
-159.6 x 113.4 um can lie farther apart than its 196 um diagonal, against the
-207.4 um that r14's farthest pair covered with +409 ps in every stage.
+``rtl`` reject (doc/design_review.rst, C3). The core's diagonal is 196 um,
+and r14's farthest pair covered 207.4 um of pin-to-pin distance with +409 ps
+in every stage. On the compact tile the farthest pair (input bank 0 to output
+bank 7) is 198.1 um apart by the same measure and keeps +329.2 ps or more of
+setup in every stage at SS, with D = 4 for all 64 pairs (run r34, bank-pair
+probe and ``make known-risks``).
 
 Outline and densities
 ~~~~~~~~~~~~~~~~~~~~~
@@ -985,8 +988,8 @@ side opens on its channel toward the gain area, and the map channel is
 central to both stages. The gain lanes, which hold about 70% of the cell
 area, take the gain area and the east strips. The corridors along the rows
 came from run r32: over a bank only M6 runs east and west, and the clock nets
-between the pair channels of a row detoured around it (doc/plan.rst's run
-records r31 to r33 give the trials).
+between the pair channels of a row detoured around it (runs r31 to r33 give
+the trials).
 
 .. list-table:: Channels in routing tracks
    :header-rows: 1
@@ -1040,8 +1043,34 @@ drop over PSM on release 1.0's placement.
 Clock tree
 ~~~~~~~~~~
 
-The tree is release 1.0's with the APB clock mux fed from the trunk from the
-start (``grade/clock_tree.tcl``, the tap that release 2.1 took by ECO), so
-the shift skew of release 2.0 does not return. Global routing lets the clock
-nets use M7 as well as M5 and M6 (``compact/global_route.tcl``): held to M5
-and M6, the leaf nets' vertical runs overflowed M5 over page 0 (run r31).
+The plan took 2.1's tap, the APB clock mux fed from the trunk, from the
+start. On the compact tile's tree that put the APB registers 52 ps ahead of
+every other register in ``shift`` at SS (112.9 ps of skew on the global
+routes, run r33), because this tree's branches are faster than 2.0's, which
+had left them 34.6 ps late on the root net. The compact tile therefore keeps
+release 1.0's tree with the mux on the root net (``flow/clock_tree.tcl``),
+and the check passes in both modes (59.7 ps at SS, run r34).
+
+Global routing lets the clock nets use M7 as well as M5 and M6, since held to
+M5 and M6 the leaf nets' vertical runs overflowed M5 over page 0 (run r31),
+and it runs resistance-aware with 0.10 of M6 held back rather than 0.25
+(``compact/global_route.tcl``, ``ENABLE_RESISTANCE_AWARE``). Without that the
+branch and gate nets detoured around the macros and the skew on the global
+routes reached 224 ps (runs r32, r33). The trunk's rule is widened to three
+times the minimum width on M6 and M7 in the ECO stage
+(``compact/trunk_rule.tcl``): at twice the minimum, a 0.32 um M6 jog of the
+trunk broke the deck's M6.W.3 (run r34).
+
+Closure
+~~~~~~~
+
+Hold is mended before detailed routing (the tree step and global routing
+keep 11 ps), and the flow runs no hold ECO inside detailed routing, since
+release 1.0's ``flow/hold_eco.tcl`` routes the whole design again when it
+fires. The last misses are mended by ``make compact-eco`` on the routed
+database, each session routing only the nets that it touched: hold and
+setup in ``func`` and ``shift`` (``eco/hold_repair.tcl``), the trunk rule,
+then slew and hold at 3 ps (``grade/eco_repair.tcl``). The scan enable's
+tree is buffered by the flow's repair and its slew is checked on the global
+routes before detailed routing (``make compact-scan-enable``, 15 ps of
+margin).

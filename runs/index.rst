@@ -328,6 +328,50 @@ cells that chain stitching removes.
      - 0
      - 47,299 (2.1)
      - 24,312
+   * - `r31 <r31_compact_first_floorplan.rst>`_
+     - f8c0db9 (without r31's three changes)
+     - 9
+     - compact tile, first floorplan: global route failed
+     - +72.8 (placement)
+     - 0
+     - not read
+     - 230
+     - not run
+     - not counted
+     - 18,101
+   * - `r32 <r32_compact_clock_detours.rst>`_
+     - f8c0db9
+     - 9
+     - compact tile: global route with no overflow; clock skew 224.3 ps on its routes
+     - +71.9 (placement), +2.7 (global route)
+     - 0
+     - not read
+     - 0
+     - not run
+     - not counted
+     - 18,101
+   * - `r33 <r33_compact_corridors.rst>`_
+     - 079ca7e
+     - 9
+     - compact tile, corridors: global route over capacity (191); trials to a resistance-aware route, 61.3 ps of func skew
+     - +25.5 (placement)
+     - 0
+     - not read
+     - 191
+     - not run
+     - not counted
+     - 18,101
+   * - `r34 <r34_compact_release.rst>`_
+     - 54dc18d, views and record rows in the next commit
+     - 9
+     - release 3.0: routed, ECO stage, SIGNOFF PASS (--record); 18,696 um2
+     - +8.8
+     - 0
+     - +1.6 (func and shift FF)
+     - 0
+     - 0
+     - 47,277
+     - 18,101
 
 Function runs on the RTL:
 

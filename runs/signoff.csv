@@ -75,3 +75,22 @@ brazos_swm_1g2-mux,setup_slack_ns,0.013144
 brazos_swm_1g2-mux,synth_cells,43477
 brazos_swm_1g2-mux,timed_endpoints,23792
 brazos_swm_1g2-mux,wire_length_um,281886
+brazos_swm_compact,bench_cycles,3072
+brazos_swm_compact,bench_latency_cycles,137
+brazos_swm_compact,bench_samples_per_cycle,8
+brazos_swm_compact,bench_traffic_end_ns,45410.7
+brazos_swm_compact,bench_traffic_start_ns,42801.5
+brazos_swm_compact,cell_area_um2,5958.55
+brazos_swm_compact,core_area_um2,18101.4
+brazos_swm_compact,die_area_um2,18695.8
+brazos_swm_compact,excepted_endpoints,830
+brazos_swm_compact,exceptions,10
+brazos_swm_compact,hold_slack_ns,0.001598
+brazos_swm_compact,latency_spread_cycles,0
+brazos_swm_compact,max_delays_ns,0.889
+brazos_swm_compact,period_ns,0.889
+brazos_swm_compact,power_mw,98.2477
+brazos_swm_compact,setup_slack_ns,0.008834
+brazos_swm_compact,synth_cells,43434
+brazos_swm_compact,timed_endpoints,23793
+brazos_swm_compact,wire_length_um,326475

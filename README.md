@@ -7,9 +7,63 @@ onto 8 output streams through an input time stage (8 two-page 64x64 banks), an
 gain to every output slot. A two-page map in four single-port macros, loaded
 over APB, sets the switching and the gains. The block is one flat level on
 ASAP7 with COEF_WIDTH = 9, in two speed grades: releases 1.0 and 1.1 at
-1.125 GHz (889 ps) and releases 2.0 and 2.1 at 1.2 GHz (833 ps).
+1.125 GHz (889 ps) and releases 2.0 and 2.1 at 1.2 GHz (833 ps). Release 3.0
+is release 1.1 at 1.125 GHz in a compact tile of 18,696 um2, three quarters
+of 1.x's.
 
 ![Routed layout of release 1.0, run r14](runs/r14_routed.png)
+
+## Release 3.0, the compact tile
+
+Release 3.0 (level `brazos_swm_compact`) is release 1.1's function, ports,
+edges, pin order and 137-cycle latency at 889 ps, placed and routed afresh in
+a die of 161.784 x 115.560 um (18,696 um2, against 18,750 allowed and 1.x's
+25,000). It is built from release 1.1's patched copy with no RTL change and
+1.x's constraints of both modes; its synthesized netlist equals 1.1's. The
+floorplan was drawn again from the data flow (doc/plan.rst, Release 3.0):
+the bank pairs in a north and a south row, each row 4.3 um off its core edge
+with a routing corridor, the map pages between the rows, and the gain lanes
+east of them. Its flow is release 1.0's with the compact tile's outline,
+floorplan, denser grid, a placement density of 0.70, release 2.0's placement
+step, a resistance-aware global route, and an ECO stage on the routed
+database that routes only the nets it touched (`make compact-eco`: hold in
+each mode, the clock trunk's rule, then slew and hold). `signoff run
+signoff/brazos_swm_compact.toml` ends SIGNOFF PASS with 30 checks, among
+them `frozen` with ports and pin order unchanged against release 1.1's final
+database, `equiv` and `rtl` on 1.1's sources, the bench at 889 ps, DRC, LVS
+and IR drop (run r34).
+
+![Routed layout of release 3.0, the compact tile: bank pairs in the north and south rows, the map pages between them, the gain lanes east (run r34)](runs/r34_compact_routed.png)
+
+| target | specification | measured on release 3.0 | from |
+|---|---|---|---|
+| die area and starting utilization | at most 18,750 um2, 1.4:1 | 18,696 um2 (161.784 x 115.560 um), 69.7% of the 18,101 um2 core at the start, 72.1% placed | r34, sign-off `goals`; floorplan check |
+| setup at SS, TT and FF with 5% OCV, `func` | 889 ps | +8.8, +204.2 and +268.5 ps | r34, sign-off |
+| setup at SS, TT and FF, `shift` | 5 ns | +1,727.8, +1,930.5 and +2,041.1 ps | r34, sign-off |
+| hold at SS, TT and FF | met | `func` +2.9, +3.8 and +1.6 ps; `shift` +2.8, +3.6 and +1.6 ps | r34, sign-off |
+| clock insertion and skew in `func` and `shift`, SRAM pins included | 350 ps, 80 ps | 317.8 and 59.7 ps at SS, 247.2 and 49.7 at TT, 206.7 and 44.6 at FF, in both modes | r34, `make clock-tree` |
+| port-register skew | 5% of the period, 44.45 ps | 33.7 ps | r34, sign-off `clocks` |
+| static IR drop per rail | at most 2%; designed to hold 1.x's 1.42% VDD and 1.37% VSS | 0.83% on VDD, 0.80% on VSS (estimate before routing: 0.66% and 0.65%) | r34, sign-off; r33, `make compact-ir-estimate` |
+| power on the sustained workload at TT | none | 98.25 mW, 60.32 mW of it in the macros (estimate) | r34, sign-off |
+| SLVT share of cells | at most 32% | 22.2% (10,373 of 46,756) | r34, `tests/layout/cell_mix.py` |
+| size | about 50,000 placed cells | 47,277, taps and fill excluded | r34, sign-off |
+| scan chains | 16, within 10% | 16 of 288 to 289 flops | r34, floorplan check; scan shift through all 16 |
+| input-stage read to output-stage write, every bank pair | at most 5 cycles | D = 4 for all 64 pairs; the farthest pair (input bank 0 to output bank 7) is 198.1 um apart and keeps +329.2 ps or more of setup in every stage at SS | r34, bank-pair probe and `make known-risks` |
+| port-to-port latency, throughput | 137 cycles; 8 samples a cycle | 137 in every run; 8.000 | r34, sign-off bench at 889 ps |
+| ports, edges and pin order | release 1.1's | equal (`frozen` ports and pin order; `make compact-pins-same`) | r34 |
+| DRC and LVS | clean | pass | r34, sign-off |
+
+Power, IR drop and the timing of macro paths rest on the typical-only SRAM
+views and are estimates. The views are in `handoff/release_3_0`; everything
+but the two SDCs is new (doc/integration.rst, Release 3.0). Three floorplans
+were tried at global route (runs r31 to r33); the third closed:
+
+| floorplan | run | overflow at global route | clock skew at SS on the global routes |
+|---|---|---|---|
+| bank rows at the core edges, map band with 5.3 um gaps, 1.x's grid, clock nets on M5 and M6 | r31 | 230 (M5 183, M6 47) | not timed |
+| the same with the gaps blocked over the pages, a denser grid and clock nets on M5 to M7 | r32 | 0 | 224.3 ps |
+| bank rows 4.3 um off the edges, with corridors; resistance-aware route with 0.10 of M6 | r33, r34 | 0 | 57.6 ps |
+
 
 ## Release 2.1, the APB clock mux fed from the trunk
 
@@ -395,25 +449,42 @@ generator (`make grade-sdc-check`), the grade's flow through placement
 the floorplan and placement checks, and the comparison of 2.0's committed
 LEF and pin list with 1.1's (`make grade-handoff-same`), and that of 2.1's
 committed views with 2.0's (`make grade-mux-same`), each with its fault case.
+For the compact tile (release 3.0) it runs the check that its floorplan
+script matches its generator, its flow through placement (`make
+compact-place`) with `signoff run --early` on the placed database, the
+floorplan and placement checks at the compact tile's window, the IR estimate
+at placement (`make compact-ir-estimate`), and the comparison of 3.0's pin
+list with 1.1's by edge and order (`make compact-pins-same`), each with its
+fault case.
 The clock-wire check's fault case needs two routed databases, so it runs in
 `make signoff`, not in CI. `make ci` runs these checks side by side,
 `CI_JOBS` at a time (6 by default). `make known-risks`, `make congestion` and
 `make pictures` measure the plan's known risks on the final layout and draw
-their pictures into `doc/`. `make signoff` builds releases 1.0 and 2.0 to GDS
-side by side, writes 1.0's hand-off views, runs the whole `signoff run` and
-the project's scripts on 1.0's final database, applies the 1.1 ECO and does
-the same for 1.1, and then signs 2.0 off with `--release`, applies the 2.1
-ECO, writes 2.1's views and signs it off with `--release`, and runs the
-project's scripts on the grade's copy and on 2.0's and 2.1's final databases
-(`make grade-final-scripts`, `make grade-mux-final-scripts`). Its exit status
-is 0 only when every release gives SIGNOFF PASS and the scripts of 1.0, 1.1
-and 2.1 pass. Release 2.0's clock-tree check is reported and does not stop
+their pictures into `doc/`. `make signoff` builds releases 1.0, 2.0 and 3.0 to GDS
+side by side (8 threads each), writes 1.0's hand-off views, runs the whole
+`signoff run` and the project's scripts on 1.0's final database, applies the
+1.1 ECO and does the same for 1.1, runs 3.0's ECO stage and writes its views,
+then signs 2.0 and 3.0 off with `--release` side by side while it applies
+the 2.1 ECO and writes 2.1's views, signs 2.1 off with `--release`, and runs
+the project's scripts on 2.0's, 2.1's and 3.0's final databases side by side
+(`make grade-final-scripts`, `make grade-mux-final-scripts`, `make
+compact-final-scripts`). Its exit status is 0 only when every release gives
+SIGNOFF PASS and the scripts of 1.0, 1.1, 2.1 and 3.0 pass. Two makes in one
+build folder take turns at the patched copies of the sources (`flock`). Release 2.0's clock-tree check is reported and does not stop
 it: it prints its one listed miss (skew in `shift` at SS), and only another
 miss on 2.0 would stop the run. Release 2.1's stages: `make grade-mux-measure`
 (the in-memory table of taps), `make grade-mux` (the ECO and its GDS),
 `grade-mux-handoff`, `grade-mux-handoff-commit`, `grade-mux-signoff`,
 `grade-mux-final-scripts` (with `grade-mux-clock-wires` and its fault case),
 `grade-mux-same` and `grade-mux-picture`.
+The compact tile's stages are `make compact-synth`, `compact-floorplan`,
+`compact-place`, `compact-cts`, `compact-grt`, `compact-scan-enable` (the
+scan enable's slew on the global routes, which `compact-route` runs first),
+`compact-route`, `compact-finish`, `compact-eco` (its ECO stage),
+`compact-handoff`, `compact-handoff-commit`, `compact-signoff`,
+`compact-final-scripts`, `compact-picture`, `compact-picture-route`, and
+its triage `make compact-triage-place` and `make compact-triage`; the
+floorplan script is written by `make compact-floorplan-script`.
 The grade's stages are `make grade-synth`, `grade-floorplan`, `grade-place`,
 `grade-cts`, `grade-grt`, `grade-route`, `grade-finish`, `grade-picture`,
 `grade-picture-route`, `grade-handoff`, `grade-handoff-commit`, and its
@@ -436,9 +507,10 @@ version control. Sign-off's `rebuilt` check compares `handoff/` with a fresh
 on a copy of the final database with one chain cut. The views of release 1.1
 are in `handoff/release_1_1` (`make eco-handoff`, `make eco-handoff-commit`),
 those of release 2.0 in `handoff/release_2_0` (`make grade-handoff`,
-`make grade-handoff-commit`) and those of release 2.1 in `handoff/release_2_1`
-(`make grade-mux-handoff`, `make grade-mux-handoff-commit`), each checked by
-its own configuration. The
+`make grade-handoff-commit`) those of release 2.1 in `handoff/release_2_1`
+(`make grade-mux-handoff`, `make grade-mux-handoff-commit`) and those of
+release 3.0 in `handoff/release_3_0` (`make compact-handoff`, `make
+compact-handoff-commit`), each checked by its own configuration. The
 views, their figures and the file sizes are described in
 doc/integration.rst.
 
@@ -448,14 +520,15 @@ The sign-off command `signoff` is needed: it judges the design, and only its
 SIGNOFF PASS counts as signed off. The flow needs OpenROAD-flow-scripts with
 its ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator
 and Icarus Verilog, KLayout with its Python module, ImageMagick for the run
-pictures, and Python 3 with NumPy.
+pictures, Python 3 with NumPy, and `flock` from util-linux.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `doc/` | the plan, the interface specification, the integration notes and the design review table |
-| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0` and of 2.1 in `handoff/release_2_1` |
+| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0`, of 2.1 in `handoff/release_2_1` and of 3.0 in `handoff/release_3_0` |
+| `compact/` | the compact tile's (release 3.0) flow configuration, outline, floorplan generator and its input, grid, global-route settings, trunk rule and pin comparison |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model and the case generator |
 | `tb/` | the self-checking bench and the macro simulation models |
@@ -464,5 +537,5 @@ pictures, and Python 3 with NumPy.
 | `flow/` | ORFS configuration and the floorplan, scan, grid and tap scripts |
 | `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`) |
 | `grade/` | the 1.2 GHz grade's own changes: its patch on release 1.1's copy, the SDCs of both modes, its flow configuration, placement levers and its map proof; the clock tree step and ECO stage of run r27 (outside the release path); release 2.1's metal-only ECO and its measurement in `grade/mux_eco`, and the clock-wire check in `grade/tests` |
-| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, and 2.1 in `signoff/mux`) and the locked limits of 1.x and of the grade |
+| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, 2.1 in `signoff/mux`, and 3.0) and the locked limits of 1.x, of the grade and of the compact tile |
 | `runs/` | the run table and a record of each run that decided something |
