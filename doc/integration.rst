@@ -441,6 +441,16 @@ them under ``rebuilt``. The GDS, netlist and SPEF stay in
 
 The two SDCs are 1.x's, with a header of their own.
 
+Floorplan: the bank pairs stand in a north and a south row, each 4.32 um off
+its core edge, the four map pages between the rows and the gain lanes east
+of them (doc/plan.rst, Release 3.0). The farthest bank pair is input bank 0
+to output bank 7, 198.1 um apart from pin to pin; from the input stage's
+read to the output stage's write it takes D = 4 cycles (3,556 ps at 889 ps),
+as every one of the 64 pairs does, and keeps +329.2 ps or more of setup at
+SS in each of the four stages (run r34, bank-pair probe and ``make
+known-risks``). The port-to-port latency is 137 cycles, as in 1.x, and
+throughput 8 samples a cycle (run r34, sign-off's bench at 889 ps).
+
 .. list-table:: What differs between the 1.1 and 3.0 layouts (runs r19, r34)
    :header-rows: 1
 

@@ -372,6 +372,26 @@ not adopted (runs/r15).
   by the scan enable net while case analysis holds scan_en, the session with
   scan_en free made the slew worse, and its router rewired the clk_core trunk
   (`grade/tests/clock_wires.py`). It is not in the release path.
+- Release 3.0 keeps +1.6 ps of hold at FF in both modes and +8.8 ps of
+  setup at SS in `func` (run r34); a top must not lean on the block's hold.
+- Release 3.0 hangs the APB clock mux on the root net, as release 1.0 does,
+  not on the trunk as in 2.1: on the compact tile's tree the trunk tap put
+  the APB registers 52 ps early in `shift` (112.9 ps of skew on the global
+  routes, run r33).
+- The compact tile's tree builder clusters gate buffers of several banks
+  onto one branch; the resistance-aware global route with 0.10 of M6 keeps
+  those branches short enough (57.6 ps at SS on the global routes, run r34),
+  but the clustering itself is not changed. With that M6 setting detailed
+  routing took 17 iterations to reach 0 violations.
+- clk_core insertion at SS rose from 304.8 ps on the routed layout to
+  317.8 ps after the ECO stage, which widened and rerouted the trunk; the
+  13 ps were not traced to a net (run r34).
+- The scan enable's slew check before routing (`make compact-scan-enable`)
+  keeps 15 ps of margin for detailed routing, a figure taken from three
+  layouts; its estimate read 248.3 ps where the limit is 320 (run r34).
+- The IR estimate at placement (`make compact-ir-estimate`) scales 1.x's
+  sign-off drop by PSM's ratio, so it is relative: 0.66% on VDD against
+  0.83% at sign-off (runs r33, r34).
 
 - Hold at FF keeps only 1.3 ps on both release layouts. Release 1.0's hold
   ECO (`flow/hold_eco.tcl`) found nothing under 0 there. When it does mend, it
