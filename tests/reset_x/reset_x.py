@@ -160,7 +160,9 @@ def main():
         parser.error("--damage works on the RTL only")
 
     label = f"netlist {arguments.netlist}" if arguments.netlist else "damaged RTL" if arguments.damage else "RTL"
-    work = arguments.work / ("netlist" if arguments.netlist else "damaged" if arguments.damage else "rtl")
+    # A folder for each netlist, so that runs on several netlists can go side by side.
+    work = arguments.work / (f"netlist_{arguments.netlist.stem}" if arguments.netlist
+                             else "damaged" if arguments.damage else "rtl")
     print(f"reset_x: {label}")
     try:
         figures = simulate(arguments, work)
