@@ -372,6 +372,17 @@ cells that chain stitching removes.
      - 0
      - 47,277
      - 18,101
+   * - `r35 <r35_release_3_0_rebuild.rst>`_
+     - 3526e23, scripts again at 3895d2a
+     - 9
+     - clean clone, make signoff: 1.0, 1.1, 2.0, 2.1 and 3.0 (three with --release) SIGNOFF PASS; exits 2 at the side-by-side reset-X runs, which pass once each netlist has its own folder
+     - +8.8 (3.0)
+     - 0
+     - +1.6 (3.0 func and shift FF)
+     - 0
+     - 0
+     - 47,277 (3.0)
+     - 18,101
 
 Function runs on the RTL:
 

@@ -31,9 +31,21 @@ each mode, the clock trunk's rule, then slew and hold). `signoff run
 signoff/brazos_swm_compact.toml` ends SIGNOFF PASS with 30 checks, among
 them `frozen` with ports and pin order unchanged against release 1.1's final
 database, `equiv` and `rtl` on 1.1's sources, the bench at 889 ps, DRC, LVS
-and IR drop (run r34).
+and IR drop (run r34). `make signoff` in a clean clone of 3526e23 rebuilt all
+five releases. It signed every one off, 2.0, 2.1 and 3.0 with `--release`
+(3.0: SIGNOFF PASS with 31 checks, the record row among them). The 3.0
+figures were r34's to the last digit, and all 35 committed views equalled the
+rebuilt ones. It exited with status 2 after 2h59m, because the four-state
+reset runs on three netlists side by side wrote one simulation image. With a
+folder for each netlist (commit 3895d2a), that last step passed on the same
+build in 12m40s (run r35). CI passed in 20m45s, alone on the machine (run
+r35).
 
 ![Routed layout of release 3.0, the compact tile: bank pairs in the north and south rows, the map pages between them, the gain lanes east (run r34)](runs/r34_compact_routed.png)
+
+The figures come from run r34, whose layout and ECO stage were built at commit
+54dc18d. Run r35 rebuilt them from a clean clone of 3526e23 and gave the same
+sign-off figures and the same clock-tree check.
 
 | target | specification | measured on release 3.0 | from |
 |---|---|---|---|
@@ -478,7 +490,8 @@ list with 1.1's by edge and order (`make compact-pins-same`), each with its
 fault case.
 The clock-wire check's fault case needs two routed databases, so it runs in
 `make signoff`, not in CI. `make ci` runs these checks side by side,
-`CI_JOBS` at a time (6 by default). `make known-risks`, `make congestion` and
+`CI_JOBS` at a time (6 by default); `.ci/run` took 20m45s alone on the
+machine's 15 cores (run r35). `make known-risks`, `make congestion` and
 `make pictures` measure the plan's known risks on the final layout and draw
 their pictures into `doc/`. `make signoff` builds releases 1.0, 2.0 and 3.0 to GDS
 side by side (8 threads each), writes 1.0's hand-off views, runs the whole
