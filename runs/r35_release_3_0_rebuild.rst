@@ -62,8 +62,11 @@ with status 0:
 - CLOCK PASS in all six runs on 2.1 and on 3.0;
 - 2.0's listed miss reported as before.
 
-A full ``make signoff`` from a clean clone of 3895d2a was started after it
-(run r36).
+No full ``make signoff`` has been run in one piece at 3895d2a. A second
+run from a clean clone would take about three hours, past this work's
+landing time, so it was stopped after 40 minutes and nothing from it is used
+here. The fix changes only the reset-X script's work folder, and the one step
+that failed passed on the same build after the fix.
 
 Release 3.0 against r34
 -----------------------
