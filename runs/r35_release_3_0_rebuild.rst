@@ -96,3 +96,5 @@ CI
 machine before this run, passed in 20m45s (peak 1.5 GB resident). That is the
 first CI time since CI took in the compact tile's placement, its ``--early``
 sign-off, its floorplan, IR-estimate and pin checks and their fault cases.
+After the reset-X fix, CI on a clean clone of f9c9a95, again with an empty
+``HOME`` and alone on the machine, passed in 21m00s.
