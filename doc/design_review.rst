@@ -36,10 +36,19 @@ interface carry every fix.
        at once while the host is told the command failed.
      - serious
      - rst_core_n has its own synchronizer into pclk. A transfer in flight at a
-       core reset ends with an error and drops its request, and the core acts
-       only after it has seen the request low.
+       core reset ends with an error and drops its request. The APB side's
+       view of the core reset is taken into clk_core by a two-flop
+       synchronizer, and after its reset the core acts only once it has seen
+       that view asserted and then the request low, so a request raised in
+       the first pclk cycles after a short pulse never acts either (releases
+       1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1).
      - bench run pulsing rst_core_n for 8, 12, 20 and 40 cycles inside a swap
-       and a map write
+       and a map write, and bench run ``reset_window`` at 889 and 833 ps.
+       Core resets 3 cycles and 1 ps wide fall 9.0 to 10.5 ns before the
+       pclk edge that starts a CMD SWAP, a CMD WRITE to a slot other than 0
+       or a SLOT write, and again with the start at the second pclk edge and
+       widths up to 20 cycles. CORE_STATUS, SLOT, SWAPS (all releases but
+       1.0.1) and the shadow page's words are then read back.
    * - R3
      - A clock gate on the output valid closes after slot 63, so out_valid stays
        high with slot 63 repeated, and with no traffic a synchronous reset never

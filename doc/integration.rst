@@ -177,10 +177,11 @@ Resets
      - synchronized in the block
 
 Neither reset needs a synchronizer at the top. ``rst_core_n`` must stay low
-for at least 3 ``clk_core`` cycles, and the edges at which registers enter
-and leave reset are given in doc/interface.rst, section Resets. With
-``scan_mode`` high both reset ports go around the synchronizers and reach the
-registers directly.
+for at least 3 ``clk_core`` cycles. ``presetn`` must be low for at least 3
+cycles of ``pclk``, and the host starts no transfer while it is low. The edges
+at which registers enter and leave reset are given in doc/interface.rst,
+section Resets. With ``scan_mode`` high both reset ports go around the
+synchronizers and reach the registers directly.
 
 Test
 ----
@@ -482,3 +483,24 @@ denser than 1.x's (M5 straps every 2.7 um over the cells, M7, M8 and M9 every
 5.4 um), and the chip's grid joins it on M9 as before. The top's hold budget
 must not lean on the block, which keeps 1.6 ps of hold at FF inside. The
 macros' timing, power and drop rest on their typical-only views, as for 1.x.
+
+Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1, the core-reset fix
+-----------------------------------------------------------------
+
+Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1 are releases 1.0, 1.1, 2.0, 2.1
+and 3.0 with one logic change in the core side of the APB block, made by ECO
+on each release's routed database. The APB domain's view of the core reset
+(``STATUS`` bit 0) is taken back into ``clk_core`` by a two-flop
+synchronizer, and after a core reset the core serves a request only once it
+has seen that view asserted and then the request low. A transfer that starts
+at the first or second pclk edge after the fall of a short ``rst_core_n``
+pulse can therefore no longer act in the core and still end with
+``apb_pslverr`` (doc/interface.rst, Core reset alone). The minimum width of
+``rst_core_n`` stays 3 ``clk_core`` cycles.
+
+No port, pin or timing constraint changes. The views of the five releases
+are renewed in ``handoff/release_1_0_1``, ``handoff/release_1_1_1``,
+``handoff/release_2_0_1``, ``handoff/release_2_1_1`` and
+``handoff/release_3_0_1``, and a chip that takes an x.y.1 release in place of
+x.y takes the views from its folder. Releases 1.0, 1.1, 2.0, 2.1 and 3.0 and
+their views stay as they were.

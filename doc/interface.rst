@@ -337,7 +337,8 @@ A swap command makes the shadow page active. The core accepts the command at
 one edge of ``clk_core`` (called A below), and then:
 
 * if the block is unlocked, both pointers change at once (at A), and the map
-  loaded flag is set,
+  loaded flag is set. A swap accepted at the edge at which the block locks is
+  accepted while unlocked.
 * otherwise the swap is pending. The input-half pointer changes at the first
   slot-0 map read after A, that is at the first edge ``T_n + 62`` later than A.
   From frame n on, the input half is read from the new page, and the map loaded
@@ -404,7 +405,8 @@ to ``STAGE0`` to ``STAGE8``, and then ``CMD`` with ``WRITE``. The staging word
 is written to the shadow page at the slot. ``CMD`` with ``READ`` copies the
 shadow page's word at the slot into the staging word, which is then read from
 ``STAGE0`` to ``STAGE8``. While a swap is pending, ``WRITE``, ``READ`` and a
-second ``SWAP`` are refused with ``apb_pslverr`` and have no effect. The staging
+second ``SWAP`` are refused with ``apb_pslverr`` and have no effect, and so is
+one that the core serves at the edge at which the swap completes. The staging
 word and ``SLOT`` may be written at any time.
 
 APB registers
@@ -509,13 +511,15 @@ Handshake
 A core transfer raises a request at the edge that starts it, with the address,
 the write flag and the data held stable in the pclk domain until it ends. The
 request is taken into clk_core by a two-flop synchronizer, and the core acts on
-it at the next edge (the third or fourth edge after the request rose). The core
-then raises its acknowledge with the read data and error flag held stable. The
-acknowledge is taken into pclk by a two-flop synchronizer, and at the edge that
-sees it the APB side drops the request and sets ``apb_pready``. The core drops
-its acknowledge once it sees the request low, and the APB side starts no new
-request until it sees the acknowledge low. A transfer that arrives in that time
-waits, with ``apb_pready`` low.
+it at the next edge (the third or fourth edge after the request rose). It is
+the fourth only when the request changes within the setup window of the first
+clk_core edge after it, so the edge follows the phase of the two clocks. The
+core then raises its acknowledge with the read data and error flag held
+stable. The acknowledge is taken into pclk by a two-flop synchronizer, and at
+the edge that sees it the APB side drops the request and sets ``apb_pready``.
+The core drops its acknowledge once it sees the request low, and the APB side
+starts no new request until it sees the acknowledge low. A transfer that must
+raise a request waits in that time, with ``apb_pready`` low.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -536,7 +540,8 @@ host request meets the traffic or a reset.
    * - swap accepted while unlocked, or at the edge of a phase change
      - both halves switch at once
    * - ``WRITE``, ``READ`` or ``SWAP`` while a swap is pending
-     - refused with ``apb_pslverr``
+     - refused with ``apb_pslverr``, and so is one that the core serves at the
+       edge at which the swap completes
    * - ``WRITE`` or ``READ`` and the datapath's map reads
      - never meet, because the datapath reads the shadow page only while a swap
        is pending
@@ -573,7 +578,8 @@ every other register of its domain.
 ``rst_core_n`` must be low for at least 3 cycles of ``clk_core``. Because its
 synchronizer into pclk asserts asynchronously and releases only after two pclk
 edges, the APB domain sees every such pulse as a core reset for at least one pclk
-cycle, however short it was.
+cycle, however short it was. ``presetn`` must be low for at least 3 cycles of
+``pclk``, and the host starts no transfer while it is low.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -586,22 +592,33 @@ the third edge after the fall. The map pages and the staging word keep their
 contents. The first frame start that can lock the block is one sampled at the
 fifth edge after the rise.
 
-The APB domain sees the core in reset (``STATUS`` bit 0) from the second pclk
-edge after the fall to the fourth pclk edge after the rise. While it does:
+The APB domain takes the core reset through its own synchronizer and shows it
+in ``STATUS`` bit 0. A transfer that starts at the third pclk edge after the
+fall is the first to see the core in reset, and one that starts at the fourth
+edge after the rise is the last. While the APB domain sees the core in reset:
 
 * an access to a core register completes at once with ``apb_pslverr``,
 * a core transfer in flight when it asserts ends with ``apb_pslverr`` at the
   edge that sees it, and its request is dropped. A transfer whose acknowledge
   is seen at the same edge also ends with ``apb_pslverr``.
 
-After its reset the core acts on a request only once it has seen the request
-line low, so a request raised before the reset can never act after it. A
-command that ends with ``apb_pslverr`` because of a core reset leaves the state
-of a plain core reset, with these exceptions, because memories and the staging
-word keep their contents over the reset: a ``WRITE`` may or may not have
-written the shadow page's word at the slot, which then holds either the old or
-the new word, never a mix; a ``READ`` may or may not have copied that word into
-the staging word; and a write to ``STAGEk`` may or may not have taken effect.
+After its reset the core acts on a request only once it has seen the APB
+domain's view of its reset asserted and then the request line low (releases
+1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1). The view reaches clk_core through a
+two-flop synchronizer. A request that the APB side raised before it saw the
+core reset, including one raised in the first pclk cycles after a short pulse,
+therefore never acts in the core after its reset. A command that ends with
+``apb_pslverr`` because of a core reset leaves the state of a plain core
+reset, with these exceptions, because memories and the staging word keep their
+contents over the reset: a ``WRITE`` may or may not have written the shadow
+page's word at the slot, which then holds either the old or the new word,
+never a mix; a ``READ`` may or may not have copied that word into the staging
+word; and a write to ``STAGEk`` may or may not have taken effect.
+
+In releases 1.0, 1.1, 2.0, 2.1 and 3.0 the core waits only for the request
+line low after its reset. A transfer that starts at the first or second pclk
+edge after the fall of a pulse shorter than about 20 clk_core cycles can then
+act in the core and still end with ``apb_pslverr``.
 
 The first access to a core register that starts at the first pclk edge after
 ``STATUS`` bit 0 falls is served normally.
@@ -612,14 +629,16 @@ APB reset alone
 ``presetn`` clears the APB domain: the transfer state, ``apb_pready``,
 ``apb_pslverr``, ``apb_prdata`` and the request. Traffic and the core registers
 are not affected. While the APB domain is in reset, ``apb_pready`` is low and no
-transfer is started. A transfer in flight when ``presetn`` falls is abandoned.
-If its request had already reached the core it is carried out there, otherwise
-it has no effect, so the host must treat a command cut by its own APB reset as
-unknown and read the state back. After the reset the APB side waits until it
-sees the acknowledge low before it raises a request, so an abandoned command
-can never complete a later transfer. A transfer that starts at the first pclk
-edge out of reset is served normally (``ID`` at once, a core register after the
-handshake).
+transfer is started. The block may still raise ``apb_pready`` for a transfer in
+flight at the first or second pclk edge after the fall. A transfer that has not
+ended when the APB domain enters reset, at the third pclk edge after the fall,
+is abandoned. If its request had already reached the core it is carried out
+there, otherwise it has no effect, so the host must treat a command cut by its
+own APB reset as unknown and read the state back. After the reset the APB side
+waits until it sees the acknowledge low before it raises a request, so an
+abandoned command can never complete a later transfer. A transfer that starts
+at the first pclk edge out of reset is served normally (``ID`` at once, a core
+register after the handshake).
 
 Test mode
 ---------
