@@ -1464,3 +1464,5 @@ compact-ir-estimate: macro-views place compact-place
 compact-ir-estimate-fault: macro-views place
 	! python3 tests/layout/ir_estimate.py build/ir_estimate/missing.odb
 	! python3 tests/layout/ir_estimate.py $(WORK_HOME)/results/asap7/brazos_swm/base/3_place.odb --limit 0.01
+
+include eco/reset/reset.mk

@@ -59,8 +59,9 @@ Units
      - 2
      - wrapper of ``fakeram7_64x21``
    * - ``swm_sync``
-     - 2
-     - two-flop synchronizer (request into clk_core, acknowledge into pclk)
+     - 2, 3 from releases 1.0.1 to 3.0.1
+     - two-flop synchronizer (request into clk_core, acknowledge into pclk,
+       and the APB side's view of the core reset into clk_core)
    * - ``swm_reset_sync``
      - 3
      - reset synchronizer and two plain flops (core, APB, core reset into pclk)
@@ -235,6 +236,14 @@ request is high, and the response held in clk_core flops while the acknowledge
 is high. The held buses are therefore qualified by the synchronized request or
 acknowledge, and the static timing bounds each crossing path with a maximum
 delay of 889 ps.
+
+A short core reset is over in the core before the APB side sees it, because
+the core reset reaches pclk through its own synchronizer and two plain flops.
+From releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1 on, the APB side's view of
+the core reset goes back into clk_core through a third ``swm_sync``, and after
+its reset the core serves no request until it has seen that view asserted and
+then the request low. A request that the APB side raised before it saw the
+reset therefore never acts in the core (Releases 1.0.1 to 3.0.1 below).
 
 Each reset passes through ``swm_reset_sync``: two flops with an asynchronous
 clear that release after two edges, then two plain flops on the same clock.
@@ -1074,3 +1083,60 @@ then slew and hold at 3 ps (``grade/eco_repair.tcl``). The scan enable's
 tree is buffered by the flow's repair and its slew is checked on the global
 routes before detailed routing (``make compact-scan-enable``, 15 ps of
 margin).
+
+Releases 1.0.1 to 3.0.1, the core-reset change by ECO
+-----------------------------------------------------
+
+Each handed-over release gets one logic change in the core side of
+``swm_apb``, made by ECO on its own final database: 1.0.1 on 1.0, 1.1.1 on
+1.1, 2.0.1 on 2.0, 2.1.1 on 2.1 and 3.0.1 on 3.0. Without it, a core reset of
+the minimum 3 cycles is over about 7 ns after the fall, while the APB side
+acts on it only from the third pclk edge after the fall. A transfer that
+starts at the first or second pclk edge after the fall raises its request,
+the core, already armed again, serves it, and the APB side then ends it with
+``apb_pslverr``.
+
+The change carries the APB side's view of the core reset (``core_in_reset``)
+into clk_core through a two-flop synchronizer (``u_reset_view_sync``). A flag
+(``reset_view_seen``) is cleared by the core reset and set once that view is
+seen, and the core arms only when the flag is set and the request is seen
+low. The view stays asserted for at least four pclk edges, so the core always
+sees it, and the APB side drops the request at the edge at which it acts on
+the reset, so a request raised before that edge is seen high until after the
+flag is set. The RTL and the bench run ``reset_window`` are the patches
+``eco/reset/reset_1_0.patch`` (release 1.0's sources) and
+``eco/reset/reset_1_1.patch`` (release 1.1's, which the grade shares), which
+``make reset-sources`` applies to copies in ``build/reset``. The shared bench
+file is left as it is.
+
+``eco/reset/reset_patch.v`` holds the difference as a netlist in terms of the
+flops that every layout has: the two synchronizer stages and the flag as new
+flops, the core reset and the APB side's view formed again from their
+synchronizers' last flops and the reset ports (as the SWAPS change does), and
+a new next state for ``armed``, the old one ANDed with the flag or ``armed``
+itself, so that only an unarmed core waits. ``eco/reset/reset_eco.tcl`` finds
+the flops by their RTL names, adds the 7 cells and 3 flops beside the armed
+flop, puts the flops into the nearest chain and the nearest ungated
+``clk_core`` leaf, and routes only the nets whose pins changed with the
+release's own global-route settings (``eco/incremental.tcl``). The timing
+stages of release 1.1 (``eco/timing_repair.tcl``) follow in each mode with the
+release's constraints, and the flow's last steps write the GDS in the variant
+``reset_<release>``.
+
+.. list-table:: Targets of the ECO, for every release
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - sizing
+   * - ``cells_moved``, ``cells_removed``
+     - 0
+     - no start cell moves or goes (fill is not counted)
+   * - ``cells_added``
+     - 16
+     - 7 patch cells and 3 flops, and up to 6 repair buffers
+   * - ``nets_rerouted``
+     - 80
+     - about 30 nets whose pins the edit changes or adds, and the neighbours
+       that the router moves in the same region
+
