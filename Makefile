@@ -235,7 +235,8 @@ ci-checks: model-test sources dprobe reset-x reset-x-fault scan-shift-cases floo
 	grade-check-floorplan grade-check-floorplan-fault grade-handoff-same grade-handoff-same-fault \
 	grade-mux-same grade-mux-same-fault compact-floorplan-script-check compact-floorplan-script-fault \
 	compact-early compact-check-floorplan compact-check-floorplan-fault compact-ir-estimate \
-	compact-ir-estimate-fault compact-pins-same compact-pins-same-fault
+	compact-ir-estimate-fault compact-pins-same compact-pins-same-fault reset-bench reset-bench-fault \
+	reset-ci-sources
 
 # Chains are stitched at placement, so CI shifts through them in the placed netlist.
 ci-scan: place
@@ -285,6 +286,7 @@ signoff: macro-views eco-sources
 	$(MUX_SIGNOFF) --release
 	$(MAKE) --no-print-directory -j 3 --output-sync=target grade-final-scripts grade-mux-final-scripts \
 		compact-final-scripts
+	$(MAKE) --no-print-directory reset-release
 
 # The sign-off runs of 2.0 and 3.0 read only finished layouts and write folders of their own,
 # so they run beside 2.1's ECO.
