@@ -42,13 +42,15 @@ interface carry every fix.
        that view asserted and then the request low, so a request raised in
        the first pclk cycles after a short pulse never acts either (releases
        1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1).
-     - bench run pulsing rst_core_n for 8, 12, 20 and 40 cycles inside a swap
-       and a map write, and bench run ``reset_window`` at 889 and 833 ps.
-       Core resets 3 cycles and 1 ps wide fall 9.0 to 10.5 ns before the
+     - bench run ``reset_in_command``, pulsing rst_core_n for 8, 12, 20 and
+       40 cycles inside a swap and a map write. From release 1.0.1 on, the
+       same run also holds the ``reset_window`` cases, at 889 and 833 ps.
+       Core resets 3 cycles and 1 ps wide fall 9.0 to 9.9 ns before the
        pclk edge that starts a CMD SWAP, a CMD WRITE to a slot other than 0
        or a SLOT write, and again with the start at the second pclk edge and
        widths up to 20 cycles. CORE_STATUS, SLOT, SWAPS (all releases but
-       1.0.1) and the shadow page's words are then read back.
+       1.0.1), the staging word and the shadow page's words are then read
+       back.
    * - R3
      - A clock gate on the output valid closes after slot 63, so out_valid stays
        high with slot 63 repeated, and with no traffic a synchronous reset never

@@ -1103,7 +1103,9 @@ seen, and the core arms only when the flag is set and the request is seen
 low. The view stays asserted for at least four pclk edges, so the core always
 sees it, and the APB side drops the request at the edge at which it acts on
 the reset, so a request raised before that edge is seen high until after the
-flag is set. The RTL and the bench run ``reset_window`` are the patches
+flag is set. The RTL and the bench's ``reset_window`` cases, which run at the
+end of the run ``reset_in_command`` since a bench may have twelve runs, are
+the patches
 ``eco/reset/reset_1_0.patch`` (release 1.0's sources) and
 ``eco/reset/reset_1_1.patch`` (release 1.1's, which the grade shares), which
 ``make reset-sources`` applies to copies in ``build/reset``. The shared bench

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Point a copied design.json at its own folder and add the bench run reset_window."""
+"""Point a copied design.json at its own folder."""
 
 import json
 import sys
@@ -17,7 +17,6 @@ def moved(name):
 design["files"] = [moved(name) for name in design["files"]]
 design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
 design["model"] = moved(design["model"])
-design["bench"]["plusargs"].append("+test=reset_window")
 with open(path, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")

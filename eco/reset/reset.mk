@@ -3,7 +3,8 @@
 # the APB block's core side, made by ECO on that release's final database
 # (eco/reset/reset_eco.tcl). The patched copies of the sources are
 # build/reset/src_1_0 (release 1.0's), src_1_1 (release 1.1's, which 3.0
-# shares) and src_2_0 (the grade's), each with the bench run reset_window.
+# shares) and src_2_0 (the grade's), each with the bench's reset_window cases in the run
+# reset_in_command.
 RESET_WORK = build/reset
 RESET_CELLS = $(RESET_WORK)/patch/cells.tcl
 RESET_RELEASES = 1_0_1 1_1_1 2_0_1 2_1_1 3_0_1
@@ -34,11 +35,11 @@ $(RESET_CELLS): eco/reset/reset_patch.v eco/reset/reset_cells.py eco/patch_cells
 
 reset-cells: $(RESET_CELLS)
 
-# The bench run reset_window on every copy at 889 and 833 ps, and on the copies without the
-# change, where it must fail
+# The bench run reset_in_command, which holds the reset_window cases, on every copy at 889 and
+# 833 ps, and on the copies without the change, where it must fail
 reset-bench: reset-sources
 	status=0; for copy in src_1_0 src_1_1 src_2_0; do for period in 0.889 0.833; do \
-		tb/run_local.sh --src $(RESET_WORK)/$$copy --period $$period reset_window || status=1; \
+		tb/run_local.sh --src $(RESET_WORK)/$$copy --period $$period reset_in_command || status=1; \
 	done; done; exit $$status
 
 reset-bench-fault: reset-sources
@@ -46,7 +47,7 @@ reset-bench-fault: reset-sources
 		rm -rf $(RESET_WORK)/fault_$$copy && cp -r $(RESET_WORK)/$$copy $(RESET_WORK)/fault_$$copy; \
 		base=$$(test $$copy = src_1_0 && echo rtl || echo $(ECO_SRC)/rtl); \
 		cp $$base/swm_apb.sv $(RESET_WORK)/fault_$$copy/rtl/swm_apb.sv; \
-		! tb/run_local.sh --src $(RESET_WORK)/fault_$$copy --period 0.889 reset_window || exit 1; \
+		! tb/run_local.sh --src $(RESET_WORK)/fault_$$copy --period 0.889 reset_in_command || exit 1; \
 	done
 
 # One release

@@ -232,11 +232,14 @@ diff -ruN a/tb/brazos_swm_tb.sv b/tb/brazos_swm_tb.sv
    task automatic run_apb_reset();
      logic [31:0] data;
      bit err;
-@@ -2372,6 +2550,7 @@
+@@ -2372,6 +2550,9 @@
        "phase_swap": run_phase_swap();
        "core_reset": run_core_reset();
-       "reset_in_command": run_reset_in_command();
-+      "reset_window": run_reset_window();
+-      "reset_in_command": run_reset_in_command();
++      "reset_in_command": begin
++        run_reset_in_command();
++        run_reset_window();
++      end
        "apb_reset": run_apb_reset();
        "apb_errors": run_apb_errors();
        "swaps": run_swaps();

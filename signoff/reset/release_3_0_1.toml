@@ -63,7 +63,7 @@ lib = { slow = "build/macro_views/fakeram7_64x21.lib", typical = "build/macro_vi
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through their own synchronizers. After its reset the core serves no request until it has seen the APB side's view of the core reset asserted and then the request low, so no request raised before the APB side saw the reset acts after it (bench runs core_reset, reset_in_command and reset_window)"
+reason = "both resets are asserted asynchronously and released through their own synchronizers. After its reset the core serves no request until it has seen the APB side's view of the core reset asserted and then the request low, so no request raised before the APB side saw the reset acts after it (bench runs core_reset and reset_in_command, with its reset_window cases)"
 
 # In shift mode scan_mode takes both resets around the synchronizers and one clock runs everything.
 [[crossing]]
