@@ -52,7 +52,7 @@ reset-bench-fault: reset-sources
 
 # One release
 # $(1) tag, $(2) source copy, $(3) ORFS configuration, $(4) start variant, $(5) constraints folder,
-# $(6) global-route settings, $(7) variant whose synthesis equivalence reads
+# $(6) global-route settings, $(7) variant whose synthesis equivalence reads, $(8) clk_core period in ns
 define RESET_RELEASE
 RESET_RESULTS_$(1) = $$(WORK_HOME)/results/asap7/brazos_swm/reset_$(1)
 RESET_START_$(1) = $$(WORK_HOME)/results/asap7/brazos_swm/$(4)
@@ -129,9 +129,11 @@ reset-handoff-commit-$(1):
 reset-signoff-$(1): macro-views reset-handoff-$(1)
 	$$(RESET_SIGNOFF_$(1)) --release
 
-# The project's scripts on the final database: the scan shift and the four-state reset run on its
-# netlist, the floorplan and placement checks, the reset tree, the SLVT share and the clock tree
+# The project's scripts: the four-state reset run on the changed RTL, and on the final database
+# the scan shift and the four-state reset run on its netlist, the floorplan and placement checks,
+# the reset tree, the SLVT share and the clock tree
 reset-final-scripts-$(1):
+	python3 tests/reset_x/reset_x.py --source $(2) --period-ns $(8) --work $$(RESET_WORK)/reset_x_$(1)
 	$$(MAKE) --no-print-directory reset-x-netlist scan-shift NETLIST_ODB=$$(RESET_RESULTS_$(1))/6_final.odb \
 		NETLIST=build/netlist/reset_$(1)_6_final.v
 	PLACED_ODB=$$(RESET_RESULTS_$(1))/6_final.odb $$(OPENROAD) tests/floorplan/check_placed.tcl
@@ -142,11 +144,11 @@ reset-final-scripts-$(1):
 		CLOCK_SPEF=$$(RESET_RESULTS_$(1))/6_final.spef
 endef
 
-$(eval $(call RESET_RELEASE,1_0_1,$(RESET_WORK)/src_1_0,flow/config.mk,base,constraints,flow/global_route.tcl,1_0_1))
-$(eval $(call RESET_RELEASE,1_1_1,$(RESET_WORK)/src_1_1,flow/config.mk,eco,constraints,flow/global_route.tcl,1_1_1))
-$(eval $(call RESET_RELEASE,2_0_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade,grade/constraints,flow/global_route.tcl,2_0_1))
-$(eval $(call RESET_RELEASE,2_1_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade_mux,grade/constraints,flow/global_route.tcl,2_0_1))
-$(eval $(call RESET_RELEASE,3_0_1,$(RESET_WORK)/src_1_1,compact/config.mk,compact_eco,constraints,compact/global_route.tcl,1_1_1))
+$(eval $(call RESET_RELEASE,1_0_1,$(RESET_WORK)/src_1_0,flow/config.mk,base,constraints,flow/global_route.tcl,1_0_1,0.889))
+$(eval $(call RESET_RELEASE,1_1_1,$(RESET_WORK)/src_1_1,flow/config.mk,eco,constraints,flow/global_route.tcl,1_1_1,0.889))
+$(eval $(call RESET_RELEASE,2_0_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade,grade/constraints,flow/global_route.tcl,2_0_1,0.833))
+$(eval $(call RESET_RELEASE,2_1_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade_mux,grade/constraints,flow/global_route.tcl,2_0_1,0.833))
+$(eval $(call RESET_RELEASE,3_0_1,$(RESET_WORK)/src_1_1,compact/config.mk,compact_eco,constraints,compact/global_route.tcl,1_1_1,0.889))
 
 # Source checks of the changed copies in CI: lock, design, the bench, coverage and mutants under
 # the configurations of 1.1.1 (889 ps) and 2.0.1 (833 ps)
