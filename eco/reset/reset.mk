@@ -9,7 +9,7 @@ RESET_WORK = build/reset
 RESET_CELLS = $(RESET_WORK)/patch/cells.tcl
 RESET_RELEASES = 1_0_1 1_1_1 2_0_1 2_1_1 3_0_1
 
-.PHONY: reset-sources reset-cells reset-bench reset-bench-fault reset-release reset-signoff reset-final-scripts
+.PHONY: reset-sources reset-cells reset-bench reset-bench-fault
 
 # Two makes in one build folder take turns here (flock), since both would rewrite the same copies.
 define RESET_COPY
@@ -52,19 +52,19 @@ reset-bench-fault: reset-sources
 
 # One release
 # $(1) tag, $(2) source copy, $(3) ORFS configuration, $(4) start variant, $(5) constraints folder,
-# $(6) global-route settings, $(7) variant whose synthesis equivalence reads, $(8) clk_core period in ns
+# $(6) global-route settings, $(7) variant whose synthesis equivalence reads, $(8) clk_core period in ns,
+# $(9) mux for release 2.1's wiring change on 2.0.1's final database in place of the ECO
 define RESET_RELEASE
 RESET_RESULTS_$(1) = $$(WORK_HOME)/results/asap7/brazos_swm/reset_$(1)
 RESET_START_$(1) = $$(WORK_HOME)/results/asap7/brazos_swm/$(4)
 RESET_ORFS_$(1) = $$(MAKE) --no-print-directory -j 1 -C $$(FLOW_HOME) \
 	DESIGN_CONFIG=$$(CURDIR)/$(3) WORK_HOME=$$(WORK_HOME) FLOW_VARIANT=reset_$(1)
-RESET_RUN_$(1) = $$(RESET_ORFS_$(1)) run SWM_FLOW_DIR=$$(CURDIR)/flow SWM_PROJECT_DIR=$$(CURDIR) \
-	SWM_ECO_HOLD_MARGIN=0 SWM_ECO_SETUP_MARGIN=0
+RESET_RUN_$(1) = $$(RESET_ORFS_$(1)) run SWM_FLOW_DIR=$$(CURDIR)/flow SWM_PROJECT_DIR=$$(CURDIR)
 RESET_HANDOFF_$(1) = $$(RESET_WORK)/handoff_$(1)
 RESET_SIGNOFF_$(1) = signoff run signoff/reset/release_$(1).toml
 
 .PHONY: reset-synth-$(1) reset-eco-$(1) reset-handoff-$(1) reset-handoff-commit-$(1) reset-signoff-$(1)
-.PHONY: reset-final-scripts-$(1)
+.PHONY: reset-final-scripts-$(1) reset-picture-$(1)
 
 # The changed copy is synthesized in the variant for equivalence. A variant that shares another's
 # synthesis takes the start's objects (the flow's copies of the views) for its last steps.
@@ -75,26 +75,26 @@ reset-synth-$(1): reset-sources
 		$$(sort $$(notdir $$(filter-out %_pkg.sv,$$(wildcard $(2)/rtl/*.sv)))))",\
 		cp -r $$(WORK_HOME)/objects/asap7/brazos_swm/$(4)/. $$(WORK_HOME)/objects/asap7/brazos_swm/reset_$(1)/)
 
-$$(RESET_RESULTS_$(1))/eco_1_logic.odb: $$(RESET_START_$(1))/6_final.odb $$(RESET_CELLS) eco/reset/reset_eco.tcl \
+ifeq ($(9),mux)
+$$(RESET_RESULTS_$(1))/5_route.odb: $$(RESET_RESULTS_2_0_1)/6_final.odb grade/mux_eco/eco_wire.py grade/mux_eco/find.py
+	mkdir -p $$(RESET_RESULTS_$(1)) $$(RESET_WORK)
+	cp $$(RESET_RESULTS_2_0_1)/5_route.sdc $$(RESET_RESULTS_$(1))/5_route.sdc
+	openroad -python -exit grade/mux_eco/eco_wire.py -- $$(RESET_RESULTS_2_0_1)/6_final.odb \
+		$$(RESET_RESULTS_$(1))/eco_wire.odb $$(RESET_WORK)/eco_wire_$(1).txt --stub=$$(MUX_STUB)
+	mv $$(RESET_RESULTS_$(1))/eco_wire.odb $$@
+else
+$$(RESET_RESULTS_$(1))/5_route.odb: $$(RESET_START_$(1))/6_final.odb $$(RESET_CELLS) eco/reset/reset_eco.tcl \
 		eco/incremental.tcl $(6)
 	mkdir -p $$(RESET_RESULTS_$(1))
 	cp $$(RESET_START_$(1))/5_route.sdc $$(RESET_RESULTS_$(1))/5_route.sdc
 	$$(RESET_RUN_$(1)) RUN_SCRIPT=$$(CURDIR)/eco/reset/reset_eco.tcl RUN_LOG_NAME_STEM=eco_1_logic \
 		SWM_ECO_START=$$(RESET_START_$(1))/6_final.odb SWM_ECO_CELLS=$$(CURDIR)/$$(RESET_CELLS) \
-		SWM_ECO_GRT=$$(CURDIR)/$(6) SWM_ECO_OUT=$$@
+		SWM_ECO_GRT=$$(CURDIR)/$(6) SWM_ECO_OUT=$$(RESET_RESULTS_$(1))/eco_1_logic.odb
+	cp $$(RESET_RESULTS_$(1))/eco_1_logic.odb $$@
+endif
 
-$$(RESET_RESULTS_$(1))/eco_2_func.odb: $$(RESET_RESULTS_$(1))/eco_1_logic.odb eco/timing_repair.tcl eco/incremental.tcl
-	$$(RESET_RUN_$(1)) RUN_SCRIPT=$$(CURDIR)/eco/timing_repair.tcl RUN_LOG_NAME_STEM=eco_2_func \
-		SWM_ECO_IN=$$< SWM_ECO_SPEF=$$(RESET_RESULTS_$(1))/eco_1_logic.spef SWM_ECO_OUT=$$@ \
-		SWM_ECO_SDC=$$(CURDIR)/$(5)/brazos_swm_func.sdc
-
-$$(RESET_RESULTS_$(1))/eco_3_shift.odb: $$(RESET_RESULTS_$(1))/eco_2_func.odb eco/timing_repair.tcl eco/incremental.tcl
-	$$(RESET_RUN_$(1)) RUN_SCRIPT=$$(CURDIR)/eco/timing_repair.tcl RUN_LOG_NAME_STEM=eco_3_shift \
-		SWM_ECO_IN=$$< SWM_ECO_SPEF=$$(RESET_RESULTS_$(1))/eco_2_func.spef SWM_ECO_OUT=$$@ \
-		SWM_ECO_SDC=$$(CURDIR)/$(5)/brazos_swm_shift.sdc
-
-$$(RESET_RESULTS_$(1))/6_final.gds: $$(RESET_RESULTS_$(1))/eco_3_shift.odb
-	cp $$< $$(RESET_RESULTS_$(1))/5_route.odb
+# The flow's last steps, fill, the final report and the GDS
+$$(RESET_RESULTS_$(1))/6_final.gds: $$(RESET_RESULTS_$(1))/5_route.odb
 	$$(RESET_ORFS_$(1)) do-finish
 	$$(RESET_ORFS_$(1)) do-gds
 
@@ -122,6 +122,15 @@ reset-handoff-$(1): $$(RESET_RESULTS_$(1))/6_final.gds
 	RESULTS_DIR=$$(RESET_RESULTS_$(1)) VIEW_CSV=$$(RESET_HANDOFF_$(1))/brazos_swm_pins.csv \
 		openroad -exit -no_splash flow/pin_list.tcl
 
+# Picture of the changed area, with the nets that the ECO's stages rerouted
+reset-picture-$(1): $$(RESET_RESULTS_$(1))/6_final.gds
+	mkdir -p $$(RESET_WORK)/picture_$(1)
+	cat $$(WORK_HOME)/logs/asap7/brazos_swm/reset_$(1)/eco_*.log | sed -n 's/^ECO: [0-9]* of [0-9]* nets rerouted: //p' \
+		| tr ' ' '\n' | sort -u > $$(RESET_WORK)/picture_$(1)/rerouted.txt
+	klayout -zz -rd lyt=$$(WORK_HOME)/objects/asap7/brazos_swm/reset_$(1)/klayout.lyt \
+		-rd def_file=$$(RESET_RESULTS_$(1))/6_final.def -rd nets=$$(RESET_WORK)/picture_$(1)/rerouted.txt \
+		-rd png=$$(RESET_WORK)/picture_$(1)/eco.png -r eco/picture_eco.py
+
 reset-handoff-commit-$(1):
 	mkdir -p handoff/release_$(1)
 	cp $$(addprefix $$(RESET_HANDOFF_$(1))/,$$(COMMITTED_VIEWS)) handoff/release_$(1)/
@@ -147,7 +156,7 @@ endef
 $(eval $(call RESET_RELEASE,1_0_1,$(RESET_WORK)/src_1_0,flow/config.mk,base,constraints,flow/global_route.tcl,1_0_1,0.889))
 $(eval $(call RESET_RELEASE,1_1_1,$(RESET_WORK)/src_1_1,flow/config.mk,eco,constraints,flow/global_route.tcl,1_1_1,0.889))
 $(eval $(call RESET_RELEASE,2_0_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade,grade/constraints,flow/global_route.tcl,2_0_1,0.833))
-$(eval $(call RESET_RELEASE,2_1_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade_mux,grade/constraints,flow/global_route.tcl,2_0_1,0.833))
+$(eval $(call RESET_RELEASE,2_1_1,$(RESET_WORK)/src_2_0,grade/config.mk,grade_mux,grade/constraints,flow/global_route.tcl,2_0_1,0.833,mux))
 $(eval $(call RESET_RELEASE,3_0_1,$(RESET_WORK)/src_1_1,compact/config.mk,compact_eco,constraints,compact/global_route.tcl,1_1_1,0.889))
 
 # Source checks of the changed copies in CI: lock, design, the bench, coverage and mutants under

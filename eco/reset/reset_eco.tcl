@@ -268,8 +268,7 @@ eco::place
 # Scan
 # The new flops go into the chain of the scan flop nearest to them, between
 # that flop and the next one, in the order of a nearest-neighbour walk, so no
-# chain ends on a synchronizer's first stage. Scan enable comes from the same
-# net as their neighbour's.
+# chain ends on a synchronizer's first stage.
 proc chain_successor {inst} {
   foreach copy [copies_of [pin_net $inst QN] {^(BUF|HB)}] {
     foreach iterm [$copy getITerms] {
@@ -314,9 +313,28 @@ while {[llength $left] > 0} {
   set left [lsearch -all -inline -exact -not $left $nearest]
   set here $nearest
 }
+# Scan enable comes from the copy of scan_en with the fewest loads among
+# those driven within 30 um of the new flops. The neighbour's own copy in the
+# grade drove 92 pins, and routed again with three more it left 344 ps of slew
+# at SS against the 320 ps limit.
+set scan_enable ""
+set fewest -1
+set reach [expr {30 * $dbu}]
+foreach copy [lrange [copies_of [[$block findBTerm scan_en] getNet]] 1 end] {
+  lassign [driver_point $copy] x y
+  lassign [[lindex $flops 0] getLocation] fx fy
+  set loads [llength [$copy getITerms]]
+  if {abs($x - $fx) + abs($y - $fy) <= $reach && ($fewest < 0 || $loads < $fewest)} {
+    set scan_enable $copy
+    set fewest $loads
+  }
+}
+if {$scan_enable eq ""} {
+  error "ECO: no copy of scan_en within 30 um of the new flops"
+}
+puts "ECO: scan enable from [$scan_enable getName], [expr {$fewest - 1}] loads before"
 set chain_net [$next_si getNet]
 $next_si disconnect
-set scan_enable [pin_net $first SE]
 foreach inst $walk {
   [$inst findITerm SI] connect $chain_net
   [$inst findITerm SE] connect $scan_enable
