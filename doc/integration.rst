@@ -504,3 +504,36 @@ are renewed in ``handoff/release_1_0_1``, ``handoff/release_1_1_1``,
 ``handoff/release_3_0_1``, and a chip that takes an x.y.1 release in place of
 x.y takes the views from its folder. Releases 1.0, 1.1, 2.0, 2.1 and 3.0 and
 their views stay as they were.
+
+The LEF, the pin list and both SDCs equal those of the release each one
+replaces (the SDC copies differ only in their first line, which names the
+make target). The Liberty views, the scan DEF and the GDS, netlist and SPEF
+in ``build/reset/handoff_X_Y_1`` are new:
+
+.. list-table:: What differs in the x.y.1 views (run r36)
+   :header-rows: 1
+
+   * - figure
+     - 1.0.1
+     - 1.1.1
+     - 2.0.1 and 2.1.1
+     - 3.0.1
+   * - scan chain that takes the 3 new flops
+     - chain 0, 287 to 290 flops
+     - chain 0, 287 to 290
+     - chain 0, 288 to 291
+     - chain 1, 288 to 291
+   * - largest change of an arc on ``rst_core_n``, SS and FF
+     - 8.4 and 4.5 ps
+     - 9.6 and 2.8 ps
+     - 22.4 and 9.9 ps
+     - 15.3 and 7.8 ps
+   * - largest change of any other arc, SS and FF
+     - 8.6 and 4.6 ps
+     - 2.5 and 1.7 ps
+     - 5.8 and 2.9 ps
+     - 5.5 and 3.7 ps
+
+``rst_core_n`` now also feeds the logic that forms the core reset for the new
+flag, so its arcs move most. A test program that shifts the chains must use
+the x.y.1 scan DEF, since one chain is 3 flops longer.

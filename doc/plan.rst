@@ -1120,10 +1120,20 @@ itself, so that only an unarmed core waits. ``eco/reset/reset_eco.tcl`` finds
 the flops by their RTL names, adds the 7 cells and 3 flops beside the armed
 flop, puts the flops into the nearest chain and the nearest ungated
 ``clk_core`` leaf, and routes only the nets whose pins changed with the
-release's own global-route settings (``eco/incremental.tcl``). The timing
-stages of release 1.1 (``eco/timing_repair.tcl``) follow in each mode with the
-release's constraints, and the flow's last steps write the GDS in the variant
-``reset_<release>``.
+release's own global-route settings (``eco/incremental.tcl``). Their scan
+enable comes from the copy of ``scan_en`` with the fewest loads whose driver
+lies within 30 um, since the chain neighbour's copy on 2.0 drove 92 pins and,
+routed again with three more, broke the 320 ps slew limit. The flow's last
+steps then write the GDS in the variant ``reset_<release>``. There is no
+timing stage: the change adds no path near the critical ones, and release
+1.1's ``eco/timing_repair.tcl`` stops with EST-0104 once it has something to
+repair in the present OpenROAD, so sign-off judges the timing directly.
+
+Release 2.1.1 is release 2.1's wiring change (``grade/mux_eco/eco_wire.py``)
+made on 2.0.1's final database, because on 2.1's own database the router
+cannot route the hand-drawn trunk segment again (DRT-0255 on
+``clock_trunk_1_net``). The script draws the same segment as on 2.0, and
+2.1.1's sign-off compares the result with 2.1's final database.
 
 .. list-table:: Targets of the ECO, for every release
    :header-rows: 1

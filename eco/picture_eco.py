@@ -10,6 +10,9 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.instance_property_name = 1
 options.lefdef_config.net_property_name = 2
 
+# Name prefixes of the new cells, the SWAPS change's unless -rd prefixes= gives others
+new_cells = tuple(globals().get("prefixes", "eco_swaps_ u_map.swap_count").split())
+
 with open(nets) as listing:
     rerouted = set(listing.read().split())
 if not rerouted:
@@ -31,7 +34,7 @@ for instance in top.each_inst():
     name = str(instance.property(1) or "")
     if instance.cell.name.startswith("fake"):
         top.shapes(macro_layer).insert(instance.bbox())
-    elif name.startswith(("eco_swaps_", "u_map.swap_count")):
+    elif name.startswith(new_cells):
         top.shapes(new_layer).insert(instance.bbox())
         area += instance.bbox()
     else:

@@ -383,6 +383,17 @@ cells that chain stitching removes.
      - 0
      - 47,277 (3.0)
      - 18,101
+   * - `r36 <r36_core_reset_eco.rst>`_
+     - 3637b8a rebuilt; ECO and sign-off at the commit that adds r36
+     - 9
+     - releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1: core-reset ECO on each final database, SIGNOFF PASS (--record, then --release, 31 checks)
+     - +8.8 (3.0.1)
+     - 0
+     - +0.4 (2.1.1 shift FF)
+     - 0
+     - 0
+     - 47,287 (3.0.1)
+     - 18,101
 
 Function runs on the RTL:
 

@@ -18,6 +18,44 @@ brazos_swm,setup_slack_ns,0.022841
 brazos_swm,synth_cells,43352
 brazos_swm,timed_endpoints,23760
 brazos_swm,wire_length_um,266519
+brazos_swm-1.0.1,bench_cycles,3072
+brazos_swm-1.0.1,bench_latency_cycles,137
+brazos_swm-1.0.1,bench_samples_per_cycle,8
+brazos_swm-1.0.1,bench_traffic_end_ns,45410.7
+brazos_swm-1.0.1,bench_traffic_start_ns,42801.5
+brazos_swm-1.0.1,cell_area_um2,5901.44
+brazos_swm-1.0.1,core_area_um2,24312.1
+brazos_swm-1.0.1,die_area_um2,24999.9
+brazos_swm-1.0.1,excepted_endpoints,818
+brazos_swm-1.0.1,exceptions,10
+brazos_swm-1.0.1,hold_slack_ns,0.001262
+brazos_swm-1.0.1,latency_spread_cycles,0
+brazos_swm-1.0.1,max_delays_ns,0.889
+brazos_swm-1.0.1,period_ns,0.889
+brazos_swm-1.0.1,power_mw,96.5265
+brazos_swm-1.0.1,setup_slack_ns,0.022842
+brazos_swm-1.0.1,synth_cells,43245
+brazos_swm-1.0.1,timed_endpoints,23773
+brazos_swm-1.0.1,wire_length_um,266763
+brazos_swm-1.1.1,bench_cycles,3072
+brazos_swm-1.1.1,bench_latency_cycles,137
+brazos_swm-1.1.1,bench_samples_per_cycle,8
+brazos_swm-1.1.1,bench_traffic_end_ns,45410.7
+brazos_swm-1.1.1,bench_traffic_start_ns,42801.5
+brazos_swm-1.1.1,cell_area_um2,5914.8
+brazos_swm-1.1.1,core_area_um2,24312.1
+brazos_swm-1.1.1,die_area_um2,24999.9
+brazos_swm-1.1.1,excepted_endpoints,838
+brazos_swm-1.1.1,exceptions,10
+brazos_swm-1.1.1,hold_slack_ns,0.001262
+brazos_swm-1.1.1,latency_spread_cycles,0
+brazos_swm-1.1.1,max_delays_ns,0.889
+brazos_swm-1.1.1,period_ns,0.889
+brazos_swm-1.1.1,power_mw,96.5516
+brazos_swm-1.1.1,setup_slack_ns,0.022826
+brazos_swm-1.1.1,synth_cells,43202
+brazos_swm-1.1.1,timed_endpoints,23807
+brazos_swm-1.1.1,wire_length_um,269264
 brazos_swm-eco,bench_cycles,3072
 brazos_swm-eco,bench_latency_cycles,137
 brazos_swm-eco,bench_samples_per_cycle,8
@@ -56,6 +94,44 @@ brazos_swm_1g2,setup_slack_ns,0.012988
 brazos_swm_1g2,synth_cells,43477
 brazos_swm_1g2,timed_endpoints,23792
 brazos_swm_1g2,wire_length_um,281883
+brazos_swm_1g2-2.0.1,bench_cycles,3072
+brazos_swm_1g2-2.0.1,bench_latency_cycles,137
+brazos_swm_1g2-2.0.1,bench_samples_per_cycle,8
+brazos_swm_1g2-2.0.1,bench_traffic_end_ns,45238.3
+brazos_swm_1g2-2.0.1,bench_traffic_start_ns,42793.5
+brazos_swm_1g2-2.0.1,cell_area_um2,5963.53
+brazos_swm_1g2-2.0.1,core_area_um2,24312.1
+brazos_swm_1g2-2.0.1,die_area_um2,24999.9
+brazos_swm_1g2-2.0.1,excepted_endpoints,832
+brazos_swm_1g2-2.0.1,exceptions,10
+brazos_swm_1g2-2.0.1,hold_slack_ns,0.001349
+brazos_swm_1g2-2.0.1,latency_spread_cycles,0
+brazos_swm_1g2-2.0.1,max_delays_ns,0.833
+brazos_swm_1g2-2.0.1,period_ns,0.833
+brazos_swm_1g2-2.0.1,power_mw,103.38
+brazos_swm_1g2-2.0.1,setup_slack_ns,0.012985
+brazos_swm_1g2-2.0.1,synth_cells,43503
+brazos_swm_1g2-2.0.1,timed_endpoints,23805
+brazos_swm_1g2-2.0.1,wire_length_um,282239
+brazos_swm_1g2-2.1.1,bench_cycles,3072
+brazos_swm_1g2-2.1.1,bench_latency_cycles,137
+brazos_swm_1g2-2.1.1,bench_samples_per_cycle,8
+brazos_swm_1g2-2.1.1,bench_traffic_end_ns,45238.3
+brazos_swm_1g2-2.1.1,bench_traffic_start_ns,42793.5
+brazos_swm_1g2-2.1.1,cell_area_um2,5963.53
+brazos_swm_1g2-2.1.1,core_area_um2,24312.1
+brazos_swm_1g2-2.1.1,die_area_um2,24999.9
+brazos_swm_1g2-2.1.1,excepted_endpoints,832
+brazos_swm_1g2-2.1.1,exceptions,10
+brazos_swm_1g2-2.1.1,hold_slack_ns,0.000445
+brazos_swm_1g2-2.1.1,latency_spread_cycles,0
+brazos_swm_1g2-2.1.1,max_delays_ns,0.833
+brazos_swm_1g2-2.1.1,period_ns,0.833
+brazos_swm_1g2-2.1.1,power_mw,103.38
+brazos_swm_1g2-2.1.1,setup_slack_ns,0.013133
+brazos_swm_1g2-2.1.1,synth_cells,43503
+brazos_swm_1g2-2.1.1,timed_endpoints,23805
+brazos_swm_1g2-2.1.1,wire_length_um,282242
 brazos_swm_1g2-mux,bench_cycles,3072
 brazos_swm_1g2-mux,bench_latency_cycles,137
 brazos_swm_1g2-mux,bench_samples_per_cycle,8
@@ -94,3 +170,22 @@ brazos_swm_compact,setup_slack_ns,0.008834
 brazos_swm_compact,synth_cells,43434
 brazos_swm_compact,timed_endpoints,23793
 brazos_swm_compact,wire_length_um,326475
+brazos_swm_compact-3.0.1,bench_cycles,3072
+brazos_swm_compact-3.0.1,bench_latency_cycles,137
+brazos_swm_compact-3.0.1,bench_samples_per_cycle,8
+brazos_swm_compact-3.0.1,bench_traffic_end_ns,45410.7
+brazos_swm_compact-3.0.1,bench_traffic_start_ns,42801.5
+brazos_swm_compact-3.0.1,cell_area_um2,5960.27
+brazos_swm_compact-3.0.1,core_area_um2,18101.4
+brazos_swm_compact-3.0.1,die_area_um2,18695.8
+brazos_swm_compact-3.0.1,excepted_endpoints,834
+brazos_swm_compact-3.0.1,exceptions,10
+brazos_swm_compact-3.0.1,hold_slack_ns,0.001466
+brazos_swm_compact-3.0.1,latency_spread_cycles,0
+brazos_swm_compact-3.0.1,max_delays_ns,0.889
+brazos_swm_compact-3.0.1,period_ns,0.889
+brazos_swm_compact-3.0.1,power_mw,98.2542
+brazos_swm_compact-3.0.1,setup_slack_ns,0.008834
+brazos_swm_compact-3.0.1,synth_cells,43202
+brazos_swm_compact-3.0.1,timed_endpoints,23806
+brazos_swm_compact-3.0.1,wire_length_um,326720

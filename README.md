@@ -9,9 +9,63 @@ over APB, sets the switching and the gains. The block is one flat level on
 ASAP7 with COEF_WIDTH = 9, in two speed grades: releases 1.0 and 1.1 at
 1.125 GHz (889 ps) and releases 2.0 and 2.1 at 1.2 GHz (833 ps). Release 3.0
 is release 1.1 at 1.125 GHz in a compact tile of 18,696 um2, three quarters
-of 1.x's.
+of 1.x's. Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1 are those five with
+the core-reset change, made by ECO on each routed layout.
 
 ![Routed layout of release 1.0, run r14](runs/r14_routed.png)
+
+## Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1, the core-reset change
+
+Each handed-over release has a successor with one logic change in the core
+side of the APB block. Before it, a `rst_core_n` pulse of the minimum 3
+cycles was over in the core about 7 ns after the fall, while the APB side
+acted on it only from the third pclk edge. A core transfer that started at
+the first or second pclk edge after the fall was served by the core and then
+ended with `apb_pslverr`, so a SWAP or a WRITE acted although the host was
+told that it had failed. Now the APB side's view of the core reset goes back
+into `clk_core` through a two-flop synchronizer, and after its reset the core
+serves no request until it has seen that view and then the request low
+(doc/interface.rst, Core reset alone; doc/plan.rst, Releases 1.0.1 to 3.0.1).
+The change is 7 cells and 3 flops (`eco/reset/reset_patch.v`), added by
+`eco/reset/reset_eco.tcl` to each release's final database, which routes only
+the nets whose pins changed. Release 2.1.1 is release 2.1's wiring change
+made on 2.0.1, because on 2.1's database the router could not route 2.1's
+hand-drawn trunk segment again. The RTL and the bench's `reset_window` cases
+(in the run `reset_in_command`) are the patches `eco/reset/reset_1_0.patch`
+and `eco/reset/reset_1_1.patch`, applied to copies by `make reset-sources`;
+rtl/, tb/ and the other releases' sources are unchanged. The cases fail on
+1.0's and 1.1's copies without the change and pass with it at 889 and
+833 ps (`make reset-bench`, `make reset-bench-fault`).
+
+Each release has its own sign-off configuration in `signoff/reset/`, with
+its release's locked limits and `[frozen]` ports, pins, pin order, outline
+and placement against its release's final database. `signoff run
+signoff/reset/release_X.toml --release` ends SIGNOFF PASS with 31 checks for
+all five, after a run with `--record` for each (run r36, on release layouts
+rebuilt from a clean clone of 3637b8a). The project's scripts pass on all
+five final databases, with release 2.0's listed clock-tree miss on 2.0.1 as
+on 2.0. No `make signoff` has run in one piece with these releases in it.
+
+![Release 3.0.1: the 7 new cells and 3 flops (red), the 21 rerouted nets (orange) and two SRAM macros (grey) (run r36)](runs/r36_reset_eco_area_3_0_1.png)
+
+| figure | 1.0.1 | 1.1.1 | 2.0.1 | 2.1.1 | 3.0.1 |
+|---|---|---|---|---|---|
+| built on | 1.0 | 1.1 | 2.0 | 2.0.1, with 2.1's wiring change | 3.0 |
+| cells added, moved, removed, resized | 10, 0, 0, 0 | 10, 0, 0, 0 | 10, 0, 0, 0 | 10, 0, 0, 0 | 10, 0, 0, 0 |
+| nets rerouted (limit 80) | 32 | 34 | 24 | 24 | 48 |
+| setup at SS, `func` | +22.8 ps | +22.8 ps | +13.0 ps | +13.1 ps | +8.8 ps |
+| hold at FF, `func` and `shift` | +1.3, +1.3 ps | +1.3, +1.3 ps | +1.3, +1.8 ps | +1.7, +0.4 ps | +2.1, +1.5 ps |
+| scan chains | chain 0 287 to 290 flops | chain 0 287 to 290 | chain 0 288 to 291 | chain 0 288 to 291 | chain 1 288 to 291 |
+| power at TT (estimate), IR drop | 96.53 mW, 1.42% | 96.55 mW, 1.42% | 103.38 mW, 1.48% | 103.38 mW, 1.48% | 98.25 mW, 0.83% |
+| sign-off with `--release` | PASS, 31 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
+
+Every other figure is its release's: LEF and pin list are equal byte for
+byte, and the Liberty views move by at most 22.4 ps on `rst_core_n`'s arcs,
+which now feed the new logic, and by at most 8.6 ps on any other
+(doc/integration.rst). The views are in `handoff/release_1_0_1`,
+`handoff/release_1_1_1`, `handoff/release_2_0_1`, `handoff/release_2_1_1` and
+`handoff/release_3_0_1`. Power, IR drop and macro timing rest on the
+typical-only SRAM views and are estimates.
 
 ## Release 3.0, the compact tile
 
@@ -371,6 +425,25 @@ not adopted (runs/r15).
 
 ## Open items
 
+- Release 1.1's timing stage (`eco/timing_repair.tcl`) stops with EST-0104
+  (inconsistent parasitics state) in the present OpenROAD once it has
+  something to repair. It passes in 1.1's rebuild only because nothing there
+  is under its margins. On 2.0.1 its own extraction read -4.0 ps of hold on
+  scan inputs that 2.0's database shows as well, where sign-off reads +1.6 ps,
+  so the x.y.1 ECOs have no timing stage and sign-off judges them (run r36).
+- Release 2.1.1 keeps +0.4 ps of hold at FF in `shift` (2.1: +0.7 ps) and
+  1.0.1 and 1.1.1 keep +1.3 ps at FF, as their releases do; a top must not
+  lean on the block's hold.
+- On the compact tile the ECO's relaxation pulls the patch cells toward their
+  inputs, so three of them sit beside the reset synchronizers, about 60 um
+  from the armed flop across a macro (run r36). Timing is met, and the
+  placement was not tuned.
+- The `reset_window` cases put the fall 9.0 to 9.9 ns before the edge that
+  starts the transfer: the bench's pclk period is 10 ns, so a fall more than
+  10 ns before it makes that edge the second after the fall, which the
+  second-edge cases cover.
+- CI runs the source checks of the 1.1.1 and 2.0.1 configurations only;
+  1.0.1's copy gets them in its sign-off.
 - Release 2.0's own layout keeps its clock-tree miss: 98.6 ps of clk_core
   skew in `shift` at SS against the project's 80 ps (`signoff/pending`,
   `grade-clock-skew-shift`, run r26), because the APB registers take clk_core
@@ -487,7 +560,10 @@ compact-place`) with `signoff run --early` on the placed database, the
 floorplan and placement checks at the compact tile's window, the IR estimate
 at placement (`make compact-ir-estimate`), and the comparison of 3.0's pin
 list with 1.1's by edge and order (`make compact-pins-same`), each with its
-fault case.
+fault case. For releases 1.0.1 to 3.0.1 it runs the bench's
+`reset_in_command` on the three changed copies at 889 and 833 ps and on two
+copies without the change, where it must fail, and the source checks of the
+1.1.1 and 2.0.1 configurations.
 The clock-wire check's fault case needs two routed databases, so it runs in
 `make signoff`, not in CI. `make ci` runs these checks side by side,
 `CI_JOBS` at a time (6 by default); `.ci/run` took 20m45s alone on the
@@ -501,8 +577,10 @@ then signs 2.0 and 3.0 off with `--release` side by side while it applies
 the 2.1 ECO and writes 2.1's views, signs 2.1 off with `--release`, and runs
 the project's scripts on 2.0's, 2.1's and 3.0's final databases side by side
 (`make grade-final-scripts`, `make grade-mux-final-scripts`, `make
-compact-final-scripts`). Its exit status is 0 only when every release gives
-SIGNOFF PASS and the scripts of 1.0, 1.1, 2.1 and 3.0 pass. Two makes in one
+compact-final-scripts`), and last builds, signs off with `--release` and
+checks releases 1.0.1 to 3.0.1 (`make reset-release`). Its exit status is 0
+only when every release gives SIGNOFF PASS and the scripts of every release
+but 2.0 pass, 2.0's and 2.0.1's clock-tree check giving only its listed miss. Two makes in one
 build folder take turns at the patched copies of the sources (`flock`). Release 2.0's clock-tree check is reported and does not stop
 it: it prints its one listed miss (skew in `shift` at SS), and only another
 miss on 2.0 would stop the run. Release 2.1's stages: `make grade-mux-measure`
@@ -518,6 +596,13 @@ scan enable's slew on the global routes, which `compact-route` runs first),
 `compact-final-scripts`, `compact-picture`, `compact-picture-route`, and
 its triage `make compact-triage-place` and `make compact-triage`; the
 floorplan script is written by `make compact-floorplan-script`.
+The core-reset releases' stages are `make reset-sources` (the three
+changed copies), `make reset-cells`, and for each release X of 1_0_1, 1_1_1,
+2_0_1, 2_1_1 and 3_0_1 `make reset-synth-X`, `reset-eco-X` (the ECO and the
+GDS), `reset-handoff-X`, `reset-handoff-commit-X`, `reset-signoff-X`,
+`reset-final-scripts-X` and `reset-picture-X`; `make reset-release` runs them
+all as `make signoff` does, three releases at a time, and `make reset-bench`
+and `make reset-bench-fault` run the bench's `reset_in_command` on the copies.
 The grade's stages are `make grade-synth`, `grade-floorplan`, `grade-place`,
 `grade-cts`, `grade-grt`, `grade-route`, `grade-finish`, `grade-picture`,
 `grade-picture-route`, `grade-handoff`, `grade-handoff-commit`, and its
@@ -543,7 +628,9 @@ those of release 2.0 in `handoff/release_2_0` (`make grade-handoff`,
 `make grade-handoff-commit`) those of release 2.1 in `handoff/release_2_1`
 (`make grade-mux-handoff`, `make grade-mux-handoff-commit`) and those of
 release 3.0 in `handoff/release_3_0` (`make compact-handoff`, `make
-compact-handoff-commit`), each checked by its own configuration. The
+compact-handoff-commit`), and those of release X.Y.1 in
+`handoff/release_X_Y_1` (`make reset-handoff-X_Y_1`, `make
+reset-handoff-commit-X_Y_1`), each checked by its own configuration. The
 views, their figures and the file sizes are described in
 doc/integration.rst.
 
@@ -560,7 +647,7 @@ pictures, Python 3 with NumPy, and `flock` from util-linux.
 | folder | contents |
 |---|---|
 | `doc/` | the plan, the interface specification, the integration notes and the design review table |
-| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0`, of 2.1 in `handoff/release_2_1` and of 3.0 in `handoff/release_3_0` |
+| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0`, of 2.1 in `handoff/release_2_1`, of 3.0 in `handoff/release_3_0`, and of 1.0.1 to 3.0.1 in `handoff/release_1_0_1` to `handoff/release_3_0_1` |
 | `compact/` | the compact tile's (release 3.0) flow configuration, outline, floorplan generator and its input, grid, global-route settings, trunk rule and pin comparison |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model and the case generator |
@@ -568,7 +655,7 @@ pictures, Python 3 with NumPy, and `flock` from util-linux.
 | `tests/` | generated cases, the bank-pair probe and the floorplan checks |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, scan, grid and tap scripts |
-| `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`) |
+| `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`); in `eco/reset`, the core-reset patches, their netlist form, ECO stage and make targets of releases 1.0.1 to 3.0.1 |
 | `grade/` | the 1.2 GHz grade's own changes: its patch on release 1.1's copy, the SDCs of both modes, its flow configuration, placement levers and its map proof; the clock tree step and ECO stage of run r27 (outside the release path); release 2.1's metal-only ECO and its measurement in `grade/mux_eco`, and the clock-wire check in `grade/tests` |
-| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, 2.1 in `signoff/mux`, and 3.0) and the locked limits of 1.x, of the grade and of the compact tile |
+| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, 2.1 in `signoff/mux`, 3.0, and 1.0.1 to 3.0.1 in `signoff/reset`) and the locked limits of 1.x, of the grade and of the compact tile |
 | `runs/` | the run table and a record of each run that decided something |
