@@ -179,6 +179,16 @@ and FF in both modes. At SS in ``func`` it gives 305.3/49.5 ps (1.0.1),
 (3.0.1); 2.0.1 keeps 2.0's
 listed miss in ``shift`` (98.6 ps).
 
+CI
+--
+
+``.ci/run`` on a clean clone of 5af67bd with an empty ``HOME``, alone on the
+machine, passed in 13m38s (peak 1.5 GB resident). It now runs the
+``reset_in_command`` run on the three changed copies at both periods, the two
+copies without the change, where it failed as it must, and the source checks
+of 1.1.1 and 2.0.1. At 3526e23 it had taken 20m45s (run r35); the cause of
+the difference was not looked into.
+
 Not run
 -------
 
