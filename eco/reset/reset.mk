@@ -181,11 +181,13 @@ reset-ci-sources: reset-sources macro-views
 		--out build/signoff/ci_reset_2_0_1
 
 # The releases in make signoff: the three syntheses side by side, then each release's ECO, views,
-# sign-off with --release and scripts, three releases at a time
+# sign-off with --release and scripts, three releases at a time. 2.1.1 starts from 2.0.1's final
+# database, so it waits for 2.0.1.
 .PHONY: reset-release $(addprefix reset-one-,$(RESET_RELEASES))
 reset-release: macro-views reset-sources reset-cells
 	$(MAKE) --no-print-directory -j 3 reset-synth-1_0_1 reset-synth-1_1_1 reset-synth-2_0_1
-	$(MAKE) --no-print-directory -j 3 --output-sync=target $(addprefix reset-one-,$(RESET_RELEASES))
+	$(MAKE) --no-print-directory -j 3 --output-sync=target reset-one-1_0_1 reset-one-2_0_1 reset-one-3_0_1
+	$(MAKE) --no-print-directory -j 2 --output-sync=target reset-one-1_1_1 reset-one-2_1_1
 
 $(addprefix reset-one-,$(RESET_RELEASES)): reset-one-%:
 	$(MAKE) --no-print-directory reset-eco-$*
