@@ -179,6 +179,21 @@ and FF in both modes. At SS in ``func`` it gives 305.3/49.5 ps (1.0.1),
 (3.0.1); 2.0.1 keeps 2.0's
 listed miss in ``shift`` (98.6 ps).
 
+The release path again
+----------------------
+
+With every ``reset_*`` variant and ``build/reset`` moved out of the build
+folder, ``make reset-release`` at 7e1ed3a (before f9787d7 made 2.1.1 wait for
+2.0.1) rebuilt the three syntheses, the
+five ECOs, views, sign-offs with ``--release`` and scripts on the same
+release layouts. All five final netlists equal the first run's byte for
+byte, and every sign-off ended SIGNOFF PASS with 31 checks, its ``rebuilt``
+finding the committed views equal. The project's scripts passed on all five,
+with 2.0.1's listed clock-tree miss only, and the target exited with status 0
+after 60m37s. One router of a second, hand-started chain for 3.0.1 beside it
+was killed by the kernel for memory; the release path then built 3.0.1
+itself.
+
 CI
 --
 
@@ -192,8 +207,9 @@ the difference was not looked into.
 Not run
 -------
 
-- ``make signoff`` in one piece with ``make reset-release`` in it. The
-  releases went through the same targets one at a time.
+- ``make signoff`` in one piece with ``make reset-release`` in it. Its last
+  step, ``make reset-release``, ran on release layouts rebuilt from a clean
+  clone, in this work's build folder, not in a clone of its own.
 - The views of the five rebuilt releases against their committed copies
   (their own sign-off's ``rebuilt``).
 - ``make known-risks`` and the bank-pair probe on the x.y.1 layouts; the

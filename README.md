@@ -44,7 +44,11 @@ signoff/reset/release_X.toml --release` ends SIGNOFF PASS with 31 checks for
 all five, after a run with `--record` for each (run r36, on release layouts
 rebuilt from a clean clone of 3637b8a). The project's scripts pass on all
 five final databases, with release 2.0's listed clock-tree miss on 2.0.1 as
-on 2.0. No `make signoff` has run in one piece with these releases in it.
+on 2.0. `make reset-release`, the last step of `make signoff`, then rebuilt
+all five from the same release layouts in 60m37s with status 0, the final
+netlists equal to the first run's byte for byte and the views to the
+committed ones. No `make signoff` has run in one piece with these releases
+in it.
 
 ![Release 3.0.1: the 7 new cells and 3 flops (red), the 21 rerouted nets (orange) and two SRAM macros (grey) (run r36)](runs/r36_reset_eco_area_3_0_1.png)
 
