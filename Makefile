@@ -236,7 +236,7 @@ ci-checks: model-test sources dprobe reset-x reset-x-fault scan-shift-cases floo
 	grade-mux-same grade-mux-same-fault compact-floorplan-script-check compact-floorplan-script-fault \
 	compact-early compact-check-floorplan compact-check-floorplan-fault compact-ir-estimate \
 	compact-ir-estimate-fault compact-pins-same compact-pins-same-fault reset-bench reset-bench-fault \
-	reset-ci-sources
+	reset-ci-sources view-bench view-bench-fault view-glitch view-glitch-fault view-ci-sources
 
 # Chains are stitched at placement, so CI shifts through them in the placed netlist.
 ci-scan: place
@@ -287,6 +287,7 @@ signoff: macro-views eco-sources
 	$(MAKE) --no-print-directory -j 3 --output-sync=target grade-final-scripts grade-mux-final-scripts \
 		compact-final-scripts
 	$(MAKE) --no-print-directory reset-release
+	$(MAKE) --no-print-directory view-release
 
 # The sign-off runs of 2.0 and 3.0 read only finished layouts and write folders of their own,
 # so they run beside 2.1's ECO.
@@ -1468,3 +1469,4 @@ compact-ir-estimate-fault: macro-views place
 	! python3 tests/layout/ir_estimate.py $(WORK_HOME)/results/asap7/brazos_swm/base/3_place.odb --limit 0.01
 
 include eco/reset/reset.mk
+include eco/reset/view.mk
