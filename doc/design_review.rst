@@ -33,15 +33,20 @@ interface carry every fix.
    * - R2
      - A swap is acknowledged, then a core reset clears the acknowledge before
        pclk sees it. The core leaves reset, still sees the request, and swaps
-       at once while the host is told the command failed.
+       at once while the host is told the command failed. A short core reset
+       is over in the core before pclk sees it, and a second short one that
+       falls just before pclk's view of the first ends leaves that view low
+       for one pclk cycle, so a request raised then can act in the same way.
      - serious
      - rst_core_n has its own synchronizer into pclk. A transfer in flight at a
        core reset ends with an error and drops its request. The APB side's
        view of the core reset is taken into clk_core by a two-flop
        synchronizer, and after its reset the core acts only once it has seen
-       that view asserted and then the request low, so a request raised in
-       the first pclk cycles after a short pulse never acts either (releases
-       1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1).
+       that view and then the request low. The view ends one pclk edge
+       before STATUS bit 0 falls, and the core takes it only when it is high
+       at two clk_core edges in a row, so a request raised in the first pclk
+       cycles after a short pulse or between two short pulses never acts
+       either (releases 1.0.2, 1.1.2, 2.0.2, 2.1.2 and 3.0.2).
      - bench run ``reset_in_command``, pulsing rst_core_n for 8, 12, 20 and
        40 cycles inside a swap and a map write. From release 1.0.1 on, the
        same run also holds the ``reset_window`` cases, at 889 and 833 ps.
@@ -49,8 +54,14 @@ interface carry every fix.
        pclk edge that starts a CMD SWAP, a CMD WRITE to a slot other than 0
        or a SLOT write, and again with the start at the second pclk edge and
        widths up to 20 cycles. CORE_STATUS, SLOT, SWAPS (all releases but
-       1.0.1), the staging word and the shadow page's words are then read
-       back.
+       1.0.1 and 1.0.2), the staging word and the shadow page's words are
+       then read back. From release 1.0.2 on, it also holds the
+       ``reset_twice`` cases: a first reset of 3 or 15 cycles, a second of
+       3, 4, 5 or 8 cycles and 1 ps falling 6.8 to 9.8 ns before the fourth
+       pclk edge after the first rise, and a CMD SWAP or SLOT write at the
+       fifth, with CORE_STATUS, SLOT and SWAPS read back.
+       ``tests/reset_view`` drives ``swm_apb`` alone with a 100 ps glitch on
+       the view.
    * - R3
      - A clock gate on the output valid closes after slot 63, so out_valid stays
        high with slot 63 repeated, and with no traffic a synchronous reset never

@@ -496,7 +496,9 @@ has seen that view asserted and then the request low. A transfer that starts
 at the first or second pclk edge after the fall of a short ``rst_core_n``
 pulse can therefore no longer act in the core and still end with
 ``apb_pslverr`` (doc/interface.rst, Core reset alone). The minimum width of
-``rst_core_n`` stays 3 ``clk_core`` cycles.
+``rst_core_n`` stays 3 ``clk_core`` cycles. A second short pulse that falls
+just before the APB domain's view of the first one ends can still let a
+transfer through, which releases 1.0.2 to 3.0.2 mend (below).
 
 No port, pin or timing constraint changes. The views of the five releases
 are renewed in ``handoff/release_1_0_1``, ``handoff/release_1_1_1``,
@@ -537,3 +539,51 @@ in ``build/reset/handoff_X_Y_1`` are new:
 ``rst_core_n`` now also feeds the logic that forms the core reset for the new
 flag, so its arcs move most. A test program that shifts the chains must use
 the x.y.1 scan DEF, since one chain is 3 flops longer.
+
+Releases 1.0.2, 1.1.2, 2.0.2, 2.1.2 and 3.0.2, the reset-view fix
+-----------------------------------------------------------------
+
+Releases 1.0.2, 1.1.2, 2.0.2, 2.1.2 and 3.0.2 are the x.y.1 releases with one
+more logic change in the APB block, made by ECO on each x.y.1 release's routed
+database (2.1.2 as 2.1's wiring change on 2.0.2). The view of the core reset
+that the core waits for now ends one pclk edge before ``STATUS`` bit 0 falls,
+and the core takes it only when it is high at two ``clk_core`` edges in a row.
+Two short ``rst_core_n`` pulses in quick succession can then no longer let a
+transfer act in the core and still end with ``apb_pslverr``, and nothing
+limits the time between two pulses (doc/interface.rst, Resets). A chip that
+takes an x.y.1 release should take x.y.2 in its place.
+
+No port, pin or timing constraint changes. The views are in
+``handoff/release_1_0_2``, ``handoff/release_1_1_2``,
+``handoff/release_2_0_2``, ``handoff/release_2_1_2`` and
+``handoff/release_3_0_2``. The LEF, the pin list and both SDCs equal those of
+the x.y.1 release each one replaces (the SDC copies differ only in their first
+line). The Liberty views, the scan DEF and the GDS, netlist and SPEF in
+``build/view/handoff_X_Y_2`` are new:
+
+.. list-table:: What differs in the x.y.2 views against x.y.1 (run r37)
+   :header-rows: 1
+
+   * - figure
+     - 1.0.2
+     - 1.1.2
+     - 2.0.2 and 2.1.2
+     - 3.0.2
+   * - scan chain that takes the new flop
+     - chain 0, 290 to 291 flops
+     - chain 0, 290 to 291
+     - chain 0, 291 to 292
+     - chain 2, 288 to 289
+   * - largest change of an arc on ``rst_core_n``, SS and FF
+     - 0.42 and 0.39 ps
+     - 0.45 and 0.40 ps
+     - 0.41 and 0.39 ps
+     - 0.02 and 0.01 ps
+   * - largest change of any other arc, SS and FF
+     - 1.74 and 0.99 ps
+     - 0.99 and 0.51 ps
+     - 0.47 and 0.46 ps
+     - 0.70 and 0.19 ps
+
+A test program that shifts the chains must use the x.y.2 scan DEF, since one
+chain is one flop longer than in x.y.1.

@@ -575,10 +575,11 @@ every other register of its domain.
        normally from the fifth (sixth when the rise meets the first edge's
        setup window)
 
-``rst_core_n`` must be low for at least 3 cycles of ``clk_core``. Because its
-synchronizer into pclk asserts asynchronously and releases only after two pclk
-edges, the APB domain sees every such pulse as a core reset for at least one pclk
-cycle, however short it was. ``presetn`` must be low for at least 3 cycles of
+``rst_core_n`` must be low for at least 3 cycles of ``clk_core``, and nothing
+limits the time between two pulses. Because its synchronizer into pclk asserts
+asynchronously and releases only after two pclk edges, the APB domain sees
+every such pulse as a core reset for at least one pclk cycle, however short it
+was. ``presetn`` must be low for at least 3 cycles of
 ``pclk``, and the host starts no transfer while it is low.
 
 Core reset alone
@@ -603,17 +604,31 @@ edge after the rise is the last. While the APB domain sees the core in reset:
   is seen at the same edge also ends with ``apb_pslverr``.
 
 After its reset the core acts on a request only once it has seen the APB
-domain's view of its reset asserted and then the request line low (releases
-1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1). The view reaches clk_core through a
-two-flop synchronizer. A request that the APB side raised before it saw the
-core reset, including one raised in the first pclk cycles after a short pulse,
-therefore never acts in the core after its reset. A command that ends with
+domain's view of its reset and then the request line low (releases 1.0.2,
+1.1.2, 2.0.2, 2.1.2 and 3.0.2). The view is ``STATUS`` bit 0 while the first
+plain flop of the APB domain's synchronizer still shows the reset, so it ends
+one pclk edge before ``STATUS`` bit 0 falls. It reaches clk_core through a
+two-flop synchronizer, and the core takes it only when it is high at two
+clk_core edges in a row, because the two flops can change at the same pclk
+edge. A request that the APB side raised before it saw the core reset,
+including one raised in the first pclk cycles after a short pulse or in the
+pclk cycle between two short pulses, therefore never acts in the core after
+its reset. A command that ends with
 ``apb_pslverr`` because of a core reset leaves the state of a plain core
 reset, with these exceptions, because memories and the staging word keep their
 contents over the reset: a ``WRITE`` may or may not have written the shadow
 page's word at the slot, which then holds either the old or the new word,
 never a mix; a ``READ`` may or may not have copied that word into the staging
 word; and a write to ``STAGEk`` may or may not have taken effect.
+
+In releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1 the view is ``STATUS`` bit 0
+itself. When a second pulse falls in the pclk cycle before the APB domain's
+view of the first one ends, ``STATUS`` bit 0 is low for one pclk cycle in
+between, at the fourth pclk edge after the first rise. A pulse of a few
+cycles is then over in the core while the first view is still in the
+synchronizer, and the core takes that view for its own. A transfer that
+starts at the fifth pclk edge after the first rise can then act in the core
+and still end with ``apb_pslverr``.
 
 In releases 1.0, 1.1, 2.0, 2.1 and 3.0 the core waits only for the request
 line low after its reset. A transfer that starts at the first or second pclk

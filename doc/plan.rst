@@ -59,7 +59,7 @@ Units
      - 2
      - wrapper of ``fakeram7_64x21``
    * - ``swm_sync``
-     - 2, 3 from releases 1.0.1 to 3.0.1
+     - 2, 3 in releases 1.0.1 to 3.0.2
      - two-flop synchronizer (request into clk_core, acknowledge into pclk,
        and the APB side's view of the core reset into clk_core)
    * - ``swm_reset_sync``
@@ -241,9 +241,14 @@ A short core reset is over in the core before the APB side sees it, because
 the core reset reaches pclk through its own synchronizer and two plain flops.
 From releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1 on, the APB side's view of
 the core reset goes back into clk_core through a third ``swm_sync``, and after
-its reset the core serves no request until it has seen that view asserted and
-then the request low. A request that the APB side raised before it saw the
-reset therefore never acts in the core (Releases 1.0.1 to 3.0.1 below).
+its reset the core serves no request until it has seen that view and then the
+request low. In releases 1.0.2, 1.1.2, 2.0.2, 2.1.2 and 3.0.2 the view is
+``core_in_reset`` while the first plain flop of ``u_core_rst_pclk_sync`` still
+shows the reset, so it ends one pclk edge before ``core_in_reset`` does, and
+the core takes it only when it is high at two clk_core edges in a row. A
+request that the APB side raised before it saw the reset therefore never acts
+in the core, even when a second short reset follows the first at once
+(Releases 1.0.2 to 3.0.2 below).
 
 Each reset passes through ``swm_reset_sync``: two flops with an asynchronous
 clear that release after two edges, then two plain flops on the same clock.
@@ -1152,3 +1157,84 @@ cannot route the hand-drawn trunk segment again (DRT-0255 on
      - about 30 nets whose pins the edit changes or adds, and the neighbours
        that the router moves in the same region
 
+
+Releases 1.0.2 to 3.0.2, the reset-view change by ECO
+-----------------------------------------------------
+
+Each core-reset release gets one more logic change in ``swm_apb``, made by ECO
+on its own final database: 1.0.2 on 1.0.1, 1.1.2 on 1.1.1, 2.0.2 on 2.0.1,
+2.1.2 on 2.1.1 and 3.0.2 on 3.0.1. In the x.y.1 releases the core waits for
+``core_in_reset`` itself. When a second short reset falls in the pclk cycle
+before the APB side's view of the first one ends, the first plain flop of
+``u_core_rst_pclk_sync`` has already left reset and goes back into it at the
+edge at which the second flop leaves it, so ``core_in_reset`` is low for one
+pclk cycle. The core is out of its second reset while the first view is still
+in ``u_reset_view_sync``, takes it for the view of its new reset and arms, and
+then serves the request that a transfer raises in that pclk cycle.
+
+The view is now ``core_in_reset`` ANDed with the first plain flop showing the
+reset (``core_first_n``, a new output of ``swm_reset_sync``). It starts with
+``core_in_reset`` and ends one pclk edge earlier, when the first plain flop
+leaves reset. A second reset that clears the release flops after that edge
+finds the view already low, and it has reached ``reset_view`` three clk_core
+cycles after the fall at the latest, while the core acts again no sooner
+than seven cycles after it. A second reset that comes before that edge keeps
+the first plain flop in reset, so the view and ``core_in_reset`` both stay
+high without a gap. The view of the new reset rises at the same pclk edge as
+a request raised in the gap, and since the flag needs the view at two edges
+and the core arms one edge after the flag, the core sees the request high
+first and waits until the APB side drops it.
+
+At an edge where the first plain flop falls as the second rises, their AND can
+glitch. The core therefore sets ``reset_view_seen`` only when ``reset_view`` is
+high at two clk_core edges in a row (``reset_view_last``), which a glitch
+shorter than a clk_core cycle never is. We did not make the view glitch-free at
+its source instead: a pclk flop that gives the AND at the same edge would have
+to sample the release flop beside the first plain flop, and the two could then
+resolve a metastable sample differently.
+
+The RTL and the bench's ``reset_twice`` cases, which also run at the end of
+``reset_in_command``, are ``eco/reset/view_1_0.patch`` and
+``eco/reset/view_1_1.patch``, which ``make view-sources`` applies to the
+core-reset copies in ``build/view``. The cases drive a first core reset of 3
+or 15 cycles, then a second one of 3, 4, 5 or 8 cycles and 1 ps that falls 6.8
+to 9.8 ns before the fourth pclk edge after the first rise, with a CMD SWAP or
+a SLOT write that starts at the fifth, and read back ``CORE_STATUS``, ``SLOT``
+and ``SWAPS`` (1.1 line). Zero-delay simulation of the block never glitches
+the view, so ``tests/reset_view/view_glitch_tb.sv`` drives ``swm_apb`` alone
+and lets the first plain flop fall 100 ps before the second rises, around a
+clk_core edge (``make view-glitch``).
+
+``eco/reset/view_patch.v`` holds the difference in terms of the layout's
+flops: the view synchronizer's first stage takes its old input ANDed with the
+first plain flop's QN, the new flop takes ``reset_view``, and the flag's next
+state is its old one ANDed with the flag or the new flop. ``eco/reset/view_eco.tcl``
+adds the 4 cells and the flop beside the flag with the steps of
+``eco/reset/patch_eco.tcl``, which are those of ``eco/reset/reset_eco.tcl``
+written as procedures, and routes only the nets whose pins changed. Release
+2.1.2 is release 2.1's wiring change made on 2.0.2's final database, as 2.1.1
+is on 2.0.1's, because on 2.1.1's database the router again cannot route the
+hand-drawn trunk segment (DRT-0255 on ``clock_trunk_1_net``). On 2.1's tree
+the APB registers take clk_core from the trunk, sooner than on 2.0, and the
+path from the first plain flop through the new AND gate to the view
+synchronizer missed hold in ``shift`` at FF by 2.6 ps, so
+``eco/reset/view_vt.tcl`` then puts that gate in RVT, which has the same
+footprint and pins. Its sign-off compares the result with 2.1.1's final
+database.
+
+.. list-table:: Targets of the reset-view ECO, for every release
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - sizing
+   * - ``cells_moved``, ``cells_removed``
+     - 0
+     - no start cell moves or goes (fill is not counted)
+   * - ``cells_added``
+     - 5
+     - 4 patch cells and 1 flop, with no timing stage
+   * - ``nets_rerouted``
+     - 40
+     - about 15 nets whose pins the edit changes or adds, and the neighbours
+       that the router moves in the same region

@@ -394,6 +394,17 @@ cells that chain stitching removes.
      - 0
      - 47,287 (3.0.1)
      - 18,101
+   * - `r37 <r37_reset_view_eco.rst>`_
+     - ECO and sign-off at the commit that adds r37, on r36's x.y.1 databases
+     - 9
+     - releases 1.0.2, 1.1.2, 2.0.2, 2.1.2 and 3.0.2: reset-view ECO on each x.y.1 final database (2.1.2 as 2.1's wiring change on 2.0.2 with one gate in RVT), SIGNOFF PASS (--record, then --release, 31 checks)
+     - +8.8 (3.0.2)
+     - 0
+     - +0.1 (3.0.2 shift FF)
+     - 0
+     - 0
+     - 47,292 (3.0.2)
+     - 18,101
 
 Function runs on the RTL:
 

@@ -37,6 +37,25 @@ brazos_swm-1.0.1,setup_slack_ns,0.022842
 brazos_swm-1.0.1,synth_cells,43245
 brazos_swm-1.0.1,timed_endpoints,23773
 brazos_swm-1.0.1,wire_length_um,266763
+brazos_swm-1.0.2,bench_cycles,3072
+brazos_swm-1.0.2,bench_latency_cycles,137
+brazos_swm-1.0.2,bench_samples_per_cycle,8
+brazos_swm-1.0.2,bench_traffic_end_ns,45410.7
+brazos_swm-1.0.2,bench_traffic_start_ns,42801.5
+brazos_swm-1.0.2,cell_area_um2,5902.1
+brazos_swm-1.0.2,core_area_um2,24312.1
+brazos_swm-1.0.2,die_area_um2,24999.9
+brazos_swm-1.0.2,excepted_endpoints,818
+brazos_swm-1.0.2,exceptions,10
+brazos_swm-1.0.2,hold_slack_ns,0.001262
+brazos_swm-1.0.2,latency_spread_cycles,0
+brazos_swm-1.0.2,max_delays_ns,0.889
+brazos_swm-1.0.2,period_ns,0.889
+brazos_swm-1.0.2,power_mw,96.5285
+brazos_swm-1.0.2,setup_slack_ns,0.022842
+brazos_swm-1.0.2,synth_cells,43337
+brazos_swm-1.0.2,timed_endpoints,23777
+brazos_swm-1.0.2,wire_length_um,266810
 brazos_swm-1.1.1,bench_cycles,3072
 brazos_swm-1.1.1,bench_latency_cycles,137
 brazos_swm-1.1.1,bench_samples_per_cycle,8
@@ -56,6 +75,25 @@ brazos_swm-1.1.1,setup_slack_ns,0.022826
 brazos_swm-1.1.1,synth_cells,43202
 brazos_swm-1.1.1,timed_endpoints,23807
 brazos_swm-1.1.1,wire_length_um,269264
+brazos_swm-1.1.2,bench_cycles,3072
+brazos_swm-1.1.2,bench_latency_cycles,137
+brazos_swm-1.1.2,bench_samples_per_cycle,8
+brazos_swm-1.1.2,bench_traffic_end_ns,45410.7
+brazos_swm-1.1.2,bench_traffic_start_ns,42801.5
+brazos_swm-1.1.2,cell_area_um2,5915.46
+brazos_swm-1.1.2,core_area_um2,24312.1
+brazos_swm-1.1.2,die_area_um2,24999.9
+brazos_swm-1.1.2,excepted_endpoints,838
+brazos_swm-1.1.2,exceptions,10
+brazos_swm-1.1.2,hold_slack_ns,0.001262
+brazos_swm-1.1.2,latency_spread_cycles,0
+brazos_swm-1.1.2,max_delays_ns,0.889
+brazos_swm-1.1.2,period_ns,0.889
+brazos_swm-1.1.2,power_mw,96.5537
+brazos_swm-1.1.2,setup_slack_ns,0.022826
+brazos_swm-1.1.2,synth_cells,43321
+brazos_swm-1.1.2,timed_endpoints,23811
+brazos_swm-1.1.2,wire_length_um,269309
 brazos_swm-eco,bench_cycles,3072
 brazos_swm-eco,bench_latency_cycles,137
 brazos_swm-eco,bench_samples_per_cycle,8
@@ -113,6 +151,25 @@ brazos_swm_1g2-2.0.1,setup_slack_ns,0.012985
 brazos_swm_1g2-2.0.1,synth_cells,43503
 brazos_swm_1g2-2.0.1,timed_endpoints,23805
 brazos_swm_1g2-2.0.1,wire_length_um,282239
+brazos_swm_1g2-2.0.2,bench_cycles,3072
+brazos_swm_1g2-2.0.2,bench_latency_cycles,137
+brazos_swm_1g2-2.0.2,bench_samples_per_cycle,8
+brazos_swm_1g2-2.0.2,bench_traffic_end_ns,45238.3
+brazos_swm_1g2-2.0.2,bench_traffic_start_ns,42793.5
+brazos_swm_1g2-2.0.2,cell_area_um2,5964.18
+brazos_swm_1g2-2.0.2,core_area_um2,24312.1
+brazos_swm_1g2-2.0.2,die_area_um2,24999.9
+brazos_swm_1g2-2.0.2,excepted_endpoints,832
+brazos_swm_1g2-2.0.2,exceptions,10
+brazos_swm_1g2-2.0.2,hold_slack_ns,0.001738
+brazos_swm_1g2-2.0.2,latency_spread_cycles,0
+brazos_swm_1g2-2.0.2,max_delays_ns,0.833
+brazos_swm_1g2-2.0.2,period_ns,0.833
+brazos_swm_1g2-2.0.2,power_mw,103.381
+brazos_swm_1g2-2.0.2,setup_slack_ns,0.012985
+brazos_swm_1g2-2.0.2,synth_cells,43534
+brazos_swm_1g2-2.0.2,timed_endpoints,23809
+brazos_swm_1g2-2.0.2,wire_length_um,282283
 brazos_swm_1g2-2.1.1,bench_cycles,3072
 brazos_swm_1g2-2.1.1,bench_latency_cycles,137
 brazos_swm_1g2-2.1.1,bench_samples_per_cycle,8
@@ -132,6 +189,25 @@ brazos_swm_1g2-2.1.1,setup_slack_ns,0.013133
 brazos_swm_1g2-2.1.1,synth_cells,43503
 brazos_swm_1g2-2.1.1,timed_endpoints,23805
 brazos_swm_1g2-2.1.1,wire_length_um,282242
+brazos_swm_1g2-2.1.2,bench_cycles,3072
+brazos_swm_1g2-2.1.2,bench_latency_cycles,137
+brazos_swm_1g2-2.1.2,bench_samples_per_cycle,8
+brazos_swm_1g2-2.1.2,bench_traffic_end_ns,45238.3
+brazos_swm_1g2-2.1.2,bench_traffic_start_ns,42793.5
+brazos_swm_1g2-2.1.2,cell_area_um2,5964.18
+brazos_swm_1g2-2.1.2,core_area_um2,24312.1
+brazos_swm_1g2-2.1.2,die_area_um2,24999.9
+brazos_swm_1g2-2.1.2,excepted_endpoints,832
+brazos_swm_1g2-2.1.2,exceptions,10
+brazos_swm_1g2-2.1.2,hold_slack_ns,0.000512
+brazos_swm_1g2-2.1.2,latency_spread_cycles,0
+brazos_swm_1g2-2.1.2,max_delays_ns,0.833
+brazos_swm_1g2-2.1.2,period_ns,0.833
+brazos_swm_1g2-2.1.2,power_mw,103.382
+brazos_swm_1g2-2.1.2,setup_slack_ns,0.013133
+brazos_swm_1g2-2.1.2,synth_cells,43534
+brazos_swm_1g2-2.1.2,timed_endpoints,23809
+brazos_swm_1g2-2.1.2,wire_length_um,282286
 brazos_swm_1g2-mux,bench_cycles,3072
 brazos_swm_1g2-mux,bench_latency_cycles,137
 brazos_swm_1g2-mux,bench_samples_per_cycle,8
@@ -189,3 +265,22 @@ brazos_swm_compact-3.0.1,setup_slack_ns,0.008834
 brazos_swm_compact-3.0.1,synth_cells,43202
 brazos_swm_compact-3.0.1,timed_endpoints,23806
 brazos_swm_compact-3.0.1,wire_length_um,326720
+brazos_swm_compact-3.0.2,bench_cycles,3072
+brazos_swm_compact-3.0.2,bench_latency_cycles,137
+brazos_swm_compact-3.0.2,bench_samples_per_cycle,8
+brazos_swm_compact-3.0.2,bench_traffic_end_ns,45410.7
+brazos_swm_compact-3.0.2,bench_traffic_start_ns,42801.5
+brazos_swm_compact-3.0.2,cell_area_um2,5960.93
+brazos_swm_compact-3.0.2,core_area_um2,18101.4
+brazos_swm_compact-3.0.2,die_area_um2,18695.8
+brazos_swm_compact-3.0.2,excepted_endpoints,834
+brazos_swm_compact-3.0.2,exceptions,10
+brazos_swm_compact-3.0.2,hold_slack_ns,0.000114
+brazos_swm_compact-3.0.2,latency_spread_cycles,0
+brazos_swm_compact-3.0.2,max_delays_ns,0.889
+brazos_swm_compact-3.0.2,period_ns,0.889
+brazos_swm_compact-3.0.2,power_mw,98.2563
+brazos_swm_compact-3.0.2,setup_slack_ns,0.008834
+brazos_swm_compact-3.0.2,synth_cells,43321
+brazos_swm_compact-3.0.2,timed_endpoints,23810
+brazos_swm_compact-3.0.2,wire_length_um,326752

@@ -70,7 +70,8 @@ view-glitch-fault: view-sources
 # One release
 # $(1) tag, $(2) source copy, $(3) ORFS configuration, $(4) start variant, $(5) constraints folder,
 # $(6) global-route settings, $(7) variant whose synthesis equivalence reads, $(8) clk_core period in ns,
-# $(9) listed where release 2.0's clock-tree miss stays listed (signoff/pending)
+# $(9) mux for release 2.1's wiring change on 2.0.2's final database in place of the ECO,
+# $(10) listed where release 2.0's clock-tree miss stays listed (signoff/pending)
 define VIEW_RELEASE
 VIEW_RESULTS_$(1) = $$(WORK_HOME)/results/asap7/brazos_swm/view_$(1)
 VIEW_START_$(1) = $$(WORK_HOME)/results/asap7/brazos_swm/$(4)
@@ -90,6 +91,18 @@ view-synth-$(1): view-sources
 		$$(sort $$(notdir $$(filter-out %_pkg.sv,$$(wildcard $(2)/rtl/*.sv)))))",\
 		cp -r $$(WORK_HOME)/objects/asap7/brazos_swm/$(4)/. $$(WORK_HOME)/objects/asap7/brazos_swm/view_$(1)/)
 
+ifeq ($(9),mux)
+$$(VIEW_RESULTS_$(1))/5_route.odb: $$(VIEW_RESULTS_2_0_2)/6_final.odb grade/mux_eco/eco_wire.py grade/mux_eco/find.py \
+		eco/reset/view_vt.tcl
+	mkdir -p $$(VIEW_RESULTS_$(1)) $$(VIEW_WORK)
+	cp $$(VIEW_RESULTS_2_0_2)/5_route.sdc $$(VIEW_RESULTS_$(1))/5_route.sdc
+	openroad -python -exit grade/mux_eco/eco_wire.py -- $$(VIEW_RESULTS_2_0_2)/6_final.odb \
+		$$(VIEW_RESULTS_$(1))/eco_wire.odb $$(VIEW_WORK)/eco_wire_$(1).txt --stub=$$(MUX_STUB)
+	SWM_VT_IN=$$(VIEW_RESULTS_$(1))/eco_wire.odb SWM_VT_OUT=$$(VIEW_RESULTS_$(1))/eco_vt.odb \
+		openroad -exit -no_splash eco/reset/view_vt.tcl | tee $$(VIEW_WORK)/eco_vt_$(1).txt
+	rm $$(VIEW_RESULTS_$(1))/eco_wire.odb
+	mv $$(VIEW_RESULTS_$(1))/eco_vt.odb $$@
+else
 $$(VIEW_RESULTS_$(1))/5_route.odb: $$(VIEW_START_$(1))/6_final.odb $$(VIEW_CELLS) eco/reset/view_eco.tcl \
 		eco/reset/patch_eco.tcl eco/incremental.tcl $(6)
 	mkdir -p $$(VIEW_RESULTS_$(1))
@@ -98,6 +111,7 @@ $$(VIEW_RESULTS_$(1))/5_route.odb: $$(VIEW_START_$(1))/6_final.odb $$(VIEW_CELLS
 		SWM_ECO_START=$$(VIEW_START_$(1))/6_final.odb SWM_ECO_CELLS=$$(CURDIR)/$$(VIEW_CELLS) \
 		SWM_ECO_GRT=$$(CURDIR)/$(6) SWM_ECO_OUT=$$(VIEW_RESULTS_$(1))/eco_1_logic.odb
 	cp $$(VIEW_RESULTS_$(1))/eco_1_logic.odb $$@
+endif
 
 $$(VIEW_RESULTS_$(1))/6_final.gds: $$(VIEW_RESULTS_$(1))/5_route.odb
 	$$(VIEW_ORFS_$(1)) do-finish
@@ -153,7 +167,7 @@ view-final-scripts-$(1):
 		$$(if $$(filter grade/config.mk,$(3)),flow/config.mk,$(3))
 	RESET_ODB=$$(VIEW_RESULTS_$(1))/6_final.odb $$(OPENROAD) tests/reset_tree/check_reset_tree.tcl
 	openroad -python -exit tests/layout/cell_mix.py -- $$(VIEW_RESULTS_$(1))/6_final.odb
-ifeq ($(9),listed)
+ifeq ($(10),listed)
 	$$(MAKE) --no-print-directory grade-clock-tree-listed GRADE_FINAL=$$(VIEW_RESULTS_$(1))/6_final.odb \
 		GRADE_RESULTS=$$(VIEW_RESULTS_$(1)) LISTED_LOG=$$(VIEW_WORK)/clock_tree_$(1).log
 else
@@ -164,8 +178,8 @@ endef
 
 $(eval $(call VIEW_RELEASE,1_0_2,$(VIEW_WORK)/src_1_0,flow/config.mk,reset_1_0_1,constraints,flow/global_route.tcl,1_0_2,0.889))
 $(eval $(call VIEW_RELEASE,1_1_2,$(VIEW_WORK)/src_1_1,flow/config.mk,reset_1_1_1,constraints,flow/global_route.tcl,1_1_2,0.889))
-$(eval $(call VIEW_RELEASE,2_0_2,$(VIEW_WORK)/src_2_0,grade/config.mk,reset_2_0_1,grade/constraints,flow/global_route.tcl,2_0_2,0.833,listed))
-$(eval $(call VIEW_RELEASE,2_1_2,$(VIEW_WORK)/src_2_0,grade/config.mk,reset_2_1_1,grade/constraints,flow/global_route.tcl,2_0_2,0.833))
+$(eval $(call VIEW_RELEASE,2_0_2,$(VIEW_WORK)/src_2_0,grade/config.mk,reset_2_0_1,grade/constraints,flow/global_route.tcl,2_0_2,0.833,,listed))
+$(eval $(call VIEW_RELEASE,2_1_2,$(VIEW_WORK)/src_2_0,grade/config.mk,reset_2_1_1,grade/constraints,flow/global_route.tcl,2_0_2,0.833,mux))
 $(eval $(call VIEW_RELEASE,3_0_2,$(VIEW_WORK)/src_1_1,compact/config.mk,reset_3_0_1,constraints,compact/global_route.tcl,1_1_2,0.889))
 
 # Source checks of the changed copies in CI, under the configurations of 1.1.2 and 2.0.2
@@ -178,7 +192,8 @@ view-ci-sources: view-sources macro-views
 
 # The releases in make signoff, after make reset-release, whose final databases they start from:
 # the three syntheses side by side, then each release's ECO, views, sign-off with --release and
-# scripts, three and then two at a time
+# scripts, three and then two at a time. 2.1.2 starts from 2.0.2's final database, so it waits
+# for 2.0.2.
 .PHONY: view-release $(addprefix view-one-,$(VIEW_RELEASES))
 view-release: macro-views view-sources view-cells
 	$(MAKE) --no-print-directory -j 3 view-synth-1_0_2 view-synth-1_1_2 view-synth-2_0_2

@@ -63,7 +63,7 @@ lib = { slow = "build/macro_views/fakeram7_64x21.lib", typical = "build/macro_vi
 scheme = "reset"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through their own synchronizers. After its reset the core serves no request until it has seen the APB side's view of the core reset asserted and then the request low, so no request raised before the APB side saw the reset acts after it (bench runs core_reset and reset_in_command, with its reset_window cases)"
+reason = "both resets are asserted asynchronously and released through their own synchronizers. After its reset the core serves no request until it has seen the APB side's view of the core reset asserted and then the request low, so a request raised in the first pclk cycles after a short pulse never acts after it (bench runs core_reset and reset_in_command, with its reset_window cases). A second short pulse that falls in the pclk cycle before that view ends can still let a request through, which release 2.0.2 mends (doc/interface.rst, Core reset alone)"
 
 # In shift mode scan_mode takes both resets around the synchronizers and one clock runs everything.
 [[crossing]]

@@ -3,7 +3,9 @@ name = "brazos_swm_1g2-2.1.2"
 design = "build/view/src_2_0/design.json"
 patience = 4
 
-# Release 2.1.2: release 2.1.1 with the reset-view change made by ECO (eco/reset/view_eco.tcl) on its routed layout
+# Release 2.1.2: release 2.1.1 with the reset-view change, made as release 2.1's wiring change
+# (grade/mux_eco/eco_wire.py) on release 2.0.2's final layout, with the view's AND gate in RVT
+# (eco/reset/view_vt.tcl)
 [vars]
 results = "build/flow/results/asap7/brazos_swm/view_2_1_2"
 start = "build/flow/results/asap7/brazos_swm/reset_2_1_1"
@@ -106,7 +108,7 @@ start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # Sized from the change before the run: 4 cells of logic and 1 flop, and no timing stage; about 15
-# nets whose pins change, and the neighbours that the router moves
+# nets whose pins change, and the neighbours that the router moves. The threshold swap adds no cell.
 [[goal]]
 figure = "cells_moved"
 max = 0

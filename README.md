@@ -10,9 +10,74 @@ ASAP7 with COEF_WIDTH = 9, in two speed grades: releases 1.0 and 1.1 at
 1.125 GHz (889 ps) and releases 2.0 and 2.1 at 1.2 GHz (833 ps). Release 3.0
 is release 1.1 at 1.125 GHz in a compact tile of 18,696 um2, three quarters
 of 1.x's. Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1 are those five with
-the core-reset change, made by ECO on each routed layout.
+the core-reset change, made by ECO on each routed layout, and releases 1.0.2,
+1.1.2, 2.0.2, 2.1.2 and 3.0.2 are those with the reset-view change, made by
+ECO on each x.y.1 layout. A chip takes an x.y.2 release.
 
 ![Routed layout of release 1.0, run r14](runs/r14_routed.png)
+
+## Releases 1.0.2, 1.1.2, 2.0.2, 2.1.2 and 3.0.2, the reset-view change
+
+In the x.y.1 releases the core waits for the APB side's view of its reset,
+which is `STATUS` bit 0. A second short `rst_core_n` pulse that falls in the
+pclk cycle before that view of the first pulse ends leaves it low for one
+pclk cycle, at the fourth pclk edge after the first rise. The core is out of
+its second reset while the first view is still in its synchronizer, takes it
+for its own, and serves a transfer that starts at the fifth edge, which then
+ends with `apb_pslverr`. Now the view is `STATUS` bit 0 while the first plain
+flop of the APB side's synchronizer still shows the reset, so it ends one
+pclk edge earlier and has left `clk_core`'s synchronizer before a second
+short reset is over. Both flops can change at one pclk edge, where their AND
+can glitch, so the core takes the view only when it is high at two `clk_core`
+edges in a row (doc/interface.rst, Core reset alone; doc/plan.rst, Releases
+1.0.2 to 3.0.2). The change is 4 cells and 1 flop (`eco/reset/view_patch.v`),
+added by `eco/reset/view_eco.tcl` to each x.y.1 release's final database,
+routing only the nets whose pins changed. Release 2.1.2 is release 2.1's
+wiring change made on 2.0.2, because on 2.1.1's database the router again
+could not route the hand-drawn trunk segment (DRT-0255 on
+`clock_trunk_1_net`).
+
+The RTL and the bench's `reset_twice` cases (in the run `reset_in_command`)
+are the patches `eco/reset/view_1_0.patch` and `eco/reset/view_1_1.patch`,
+applied to the core-reset copies by `make view-sources`. The 112 cases drive
+a first core reset of 3 or 15 cycles, then a second of 3, 4, 5 or 8 cycles
+and 1 ps falling 6.8 to 9.8 ns before the fourth pclk edge after the first
+rise, with a CMD SWAP or a SLOT write that starts at the fifth. They pass on
+all three changed copies at 889 and 833 ps (`make view-bench`) and fail on
+the copies with the x.y.1 RTL (`make view-bench-fault`), where 87 to 96 of
+the 112 fail. Zero-delay simulation of the block never glitches the view, so
+sign-off's mutant `reset_view_last stuck at 1` survives the bench (run r37);
+`tests/reset_view/view_glitch_tb.sv` drives `swm_apb` alone with a 100 ps
+glitch on the view around a `clk_core` edge, passes on the three copies and
+fails on that mutant (`make view-glitch`, `make view-glitch-fault`).
+
+Each release has its own sign-off configuration in `signoff/view/`, with its
+release's locked limits and `[frozen]` ports, pins, pin order, outline and
+placement against its x.y.1 release's final database. `signoff run
+signoff/view/release_X.toml --release` ends SIGNOFF PASS with 31 checks for
+all five, after a run with `--record` for each (run r37, on the x.y.1
+databases of run r36). The project's scripts pass on all five final
+databases, with release 2.0's listed clock-tree miss on 2.0.2 as on 2.0.
+
+![Release 1.0.2: the 4 new cells and the flop with the changed synchronizer flops and flag (red) and the 12 rerouted nets (orange) (run r37)](runs/r37_view_eco_area_1_0_2.png)
+
+| figure | 1.0.2 | 1.1.2 | 2.0.2 | 2.1.2 | 3.0.2 |
+|---|---|---|---|---|---|
+| built on | 1.0.1 | 1.1.1 | 2.0.1 | 2.0.2, with 2.1's wiring change and the AND gate in RVT | 3.0.1 |
+| cells added, moved, removed, resized | 5, 0, 0, 0 | 5, 0, 0, 0 | 5, 0, 0, 0 | 5, 0, 0, 0 | 5, 0, 0, 0 |
+| nets rerouted (limit 40) | 22 | 20 | 17 | 17 | 21 |
+| setup at SS, `func` | +22.8 ps | +22.8 ps | +13.0 ps | +13.1 ps | +8.8 ps |
+| hold at FF, `func` and `shift` | +1.3, +1.3 ps | +1.3, +1.3 ps | +1.7, +1.9 ps | +1.8, +0.5 ps | +2.1, +0.1 ps |
+| scan chains | chain 0 290 to 291 flops | chain 0 290 to 291 | chain 0 291 to 292 | chain 0 291 to 292 | chain 2 288 to 289 |
+| power at TT (estimate), IR drop | 96.53 mW, 1.42% | 96.55 mW, 1.42% | 103.38 mW, 1.48% | 103.38 mW, 1.48% | 98.26 mW, 0.83% |
+| sign-off with `--release` | PASS, 31 checks | PASS, 31 | PASS, 31 | PASS, 31 | PASS, 31 |
+
+The LEF, pin list and SDCs equal the x.y.1 releases' byte for byte, one scan
+chain is one flop longer, and the Liberty views move by at most 1.74 ps
+(doc/integration.rst). The views are in `handoff/release_1_0_2`,
+`handoff/release_1_1_2`, `handoff/release_2_0_2`, `handoff/release_2_1_2` and
+`handoff/release_3_0_2`. Power, IR drop and macro timing rest on the
+typical-only SRAM views and are estimates.
 
 ## Releases 1.0.1, 1.1.1, 2.0.1, 2.1.1 and 3.0.1, the core-reset change
 
@@ -35,7 +100,9 @@ hand-drawn trunk segment again. The RTL and the bench's `reset_window` cases
 and `eco/reset/reset_1_1.patch`, applied to copies by `make reset-sources`;
 rtl/, tb/ and the other releases' sources are unchanged. The cases fail on
 1.0's and 1.1's copies without the change and pass with it at 889 and
-833 ps (`make reset-bench`, `make reset-bench-fault`).
+833 ps (`make reset-bench`, `make reset-bench-fault`). A second short pulse
+that falls just before the APB side's view of the first ends can still let a
+transfer through in these releases, which the x.y.2 releases mend.
 
 Each release has its own sign-off configuration in `signoff/reset/`, with
 its release's locked limits and `[frozen]` ports, pins, pin order, outline
@@ -447,7 +514,28 @@ not adopted (runs/r15).
   10 ns before it makes that edge the second after the fall, which the
   second-edge cases cover.
 - CI runs the source checks of the 1.1.1 and 2.0.1 configurations only;
-  1.0.1's copy gets them in its sign-off.
+  1.0.1's copy gets them in its sign-off. The same holds for 1.1.2, 2.0.2
+  and 1.0.2.
+- Sign-off's mutant run on the x.y.2 copies leaves the glitch filter's mutant
+  (`u_apb.reset_view_last stuck at 1`) as a survivor, because zero-delay
+  simulation of the whole block never glitches the view. The unit bench
+  `tests/reset_view/view_glitch_tb.sv` kills it (`make view-glitch-fault`,
+  run r37), outside sign-off's mutant run.
+- On 3.0.2 the new path from the first plain flop through the view's AND gate
+  is the worst hold path in `shift` at FF, at +0.11 ps (3.0.1: +1.47 ps on
+  another path). It is met and was not changed. On 2.1.2 the same path missed
+  by 2.6 ps with the LVT gate and passes with the RVT one (run r37).
+- The first plain flop of `u_core_rst_pclk_sync` lies about 42 um from the
+  view synchronizer on 1.0.2, and the ECO's relaxation puts the AND gate
+  between them, 28 um from the flop and 14 um from the synchronizer
+  (runs/r37_view_eco_area_1_0_2.png). Timing is met, and the placement was
+  not tuned.
+- The `reset_twice` cases put the second fall at its nominal position only;
+  the bench's clocks never share an edge, so a release that meets a pclk
+  edge's setup window, which comes one edge later, is not driven.
+- No `make signoff` has run in one piece with the x.y.1 or x.y.2 releases in
+  it, and `make view-release` has not run from a clean clone. The x.y.2 ECOs
+  started from the x.y.1 databases that run r36 rebuilt.
 - Release 2.0's own layout keeps its clock-tree miss: 98.6 ps of clk_core
   skew in `shift` at SS against the project's 80 ps (`signoff/pending`,
   `grade-clock-skew-shift`, run r26), because the APB registers take clk_core
@@ -567,7 +655,12 @@ list with 1.1's by edge and order (`make compact-pins-same`), each with its
 fault case. For releases 1.0.1 to 3.0.1 it runs the bench's
 `reset_in_command` on the three changed copies at 889 and 833 ps and on two
 copies without the change, where it must fail, and the source checks of the
-1.1.1 and 2.0.1 configurations.
+1.1.1 and 2.0.1 configurations. For releases 1.0.2 to 3.0.2 it runs
+`reset_in_command` on the three copies with the reset-view change at both
+periods and on the same copies with the x.y.1 RTL, where it must fail, the
+unit bench of the view's glitch on the three copies and on a copy whose core
+takes the view at one edge, where it must fail, and the source checks of the
+1.1.2 and 2.0.2 configurations.
 The clock-wire check's fault case needs two routed databases, so it runs in
 `make signoff`, not in CI. `make ci` runs these checks side by side,
 `CI_JOBS` at a time (6 by default); `.ci/run` took 13m38s alone on the
@@ -583,7 +676,8 @@ the 2.1 ECO and writes 2.1's views, signs 2.1 off with `--release`, and runs
 the project's scripts on 2.0's, 2.1's and 3.0's final databases side by side
 (`make grade-final-scripts`, `make grade-mux-final-scripts`, `make
 compact-final-scripts`), and last builds, signs off with `--release` and
-checks releases 1.0.1 to 3.0.1 (`make reset-release`). Its exit status is 0
+checks releases 1.0.1 to 3.0.1 (`make reset-release`), then releases 1.0.2
+to 3.0.2 (`make view-release`). Its exit status is 0
 only when every release gives SIGNOFF PASS and the scripts of every release
 but 2.0 pass, 2.0's and 2.0.1's clock-tree check giving only its listed miss. Two makes in one
 build folder take turns at the patched copies of the sources (`flock`). Release 2.0's clock-tree check is reported and does not stop
@@ -608,6 +702,16 @@ GDS), `reset-handoff-X`, `reset-handoff-commit-X`, `reset-signoff-X`,
 `reset-final-scripts-X` and `reset-picture-X`; `make reset-release` runs them
 all as `make signoff` does, three releases at a time, and `make reset-bench`
 and `make reset-bench-fault` run the bench's `reset_in_command` on the copies.
+The reset-view releases' stages are `make view-sources` (the three copies,
+made from the core-reset copies), `make view-cells`, and for each release X
+of 1_0_2, 1_1_2, 2_0_2, 2_1_2 and 3_0_2 `make view-synth-X`, `view-eco-X`
+(the ECO, or for 2_1_2 the wiring change and the threshold swap, and the
+GDS), `view-handoff-X`, `view-handoff-commit-X`, `view-final-scripts-X` and,
+but for 2_1_2, `view-picture-X`; `make view-release` runs them all with `signoff run
+signoff/view/release_X.toml --release`, three and then two releases at a
+time. `make view-bench` and `make view-bench-fault` run `reset_in_command`
+on the copies, and `make view-glitch` and `make view-glitch-fault` the unit
+bench `tests/reset_view/view_glitch_tb.sv`.
 The grade's stages are `make grade-synth`, `grade-floorplan`, `grade-place`,
 `grade-cts`, `grade-grt`, `grade-route`, `grade-finish`, `grade-picture`,
 `grade-picture-route`, `grade-handoff`, `grade-handoff-commit`, and its
@@ -633,9 +737,11 @@ those of release 2.0 in `handoff/release_2_0` (`make grade-handoff`,
 `make grade-handoff-commit`) those of release 2.1 in `handoff/release_2_1`
 (`make grade-mux-handoff`, `make grade-mux-handoff-commit`) and those of
 release 3.0 in `handoff/release_3_0` (`make compact-handoff`, `make
-compact-handoff-commit`), and those of release X.Y.1 in
+compact-handoff-commit`), those of release X.Y.1 in
 `handoff/release_X_Y_1` (`make reset-handoff-X_Y_1`, `make
-reset-handoff-commit-X_Y_1`), each checked by its own configuration. The
+reset-handoff-commit-X_Y_1`) and those of release X.Y.2 in
+`handoff/release_X_Y_2` (`make view-handoff-X_Y_2`, `make
+view-handoff-commit-X_Y_2`), each checked by its own configuration. The
 views, their figures and the file sizes are described in
 doc/integration.rst.
 
@@ -652,15 +758,15 @@ pictures, Python 3 with NumPy, and `flock` from util-linux.
 | folder | contents |
 |---|---|
 | `doc/` | the plan, the interface specification, the integration notes and the design review table |
-| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0`, of 2.1 in `handoff/release_2_1`, of 3.0 in `handoff/release_3_0`, and of 1.0.1 to 3.0.1 in `handoff/release_1_0_1` to `handoff/release_3_0_1` |
+| `handoff/` | the committed hand-off views of 1.0, written by `make handoff`, of 1.1 in `handoff/release_1_1`, of 2.0 in `handoff/release_2_0`, of 2.1 in `handoff/release_2_1`, of 3.0 in `handoff/release_3_0`, of 1.0.1 to 3.0.1 in `handoff/release_1_0_1` to `handoff/release_3_0_1`, and of 1.0.2 to 3.0.2 in `handoff/release_1_0_2` to `handoff/release_3_0_2` |
 | `compact/` | the compact tile's (release 3.0) flow configuration, outline, floorplan generator and its input, grid, global-route settings, trunk rule and pin comparison |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the reference model and the case generator |
 | `tb/` | the self-checking bench and the macro simulation models |
-| `tests/` | generated cases, the bank-pair probe and the floorplan checks |
+| `tests/` | generated cases, the bank-pair probe, the floorplan checks and the unit bench of the reset view's glitch |
 | `constraints/` | one SDC for each mode, `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, scan, grid and tap scripts |
-| `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`); in `eco/reset`, the core-reset patches, their netlist form, ECO stage and make targets of releases 1.0.1 to 3.0.1 |
+| `eco/` | release 1.1: the SWAPS patch, its netlist form and the ECO stages, which route the touched nets only; hold ECO rounds on copies of 1.0 (`make eco-route-trial`); in `eco/reset`, the core-reset patches, their netlist form, ECO stage and make targets of releases 1.0.1 to 3.0.1, and the reset-view patches, netlist form, ECO stages and make targets of releases 1.0.2 to 3.0.2 |
 | `grade/` | the 1.2 GHz grade's own changes: its patch on release 1.1's copy, the SDCs of both modes, its flow configuration, placement levers and its map proof; the clock tree step and ECO stage of run r27 (outside the release path); release 2.1's metal-only ECO and its measurement in `grade/mux_eco`, and the clock-wire check in `grade/tests` |
-| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, 2.1 in `signoff/mux`, 3.0, and 1.0.1 to 3.0.1 in `signoff/reset`) and the locked limits of 1.x, of the grade and of the compact tile |
+| `signoff/` | the sign-off configurations (1.0, 1.1 in `signoff/eco`, 2.0, 2.1 in `signoff/mux`, 3.0, 1.0.1 to 3.0.1 in `signoff/reset`, and 1.0.2 to 3.0.2 in `signoff/view`) and the locked limits of 1.x, of the grade and of the compact tile |
 | `runs/` | the run table and a record of each run that decided something |
