@@ -664,8 +664,8 @@ takes the view at one edge, where it must fail, and the source checks of the
 The clock-wire check's fault case needs two routed databases, so it runs in
 `make signoff`, not in CI. `make ci` runs these checks side by side,
 `CI_JOBS` at a time (6 by default); `.ci/run` took 13m38s alone on the
-machine's 15 cores, with an empty `HOME` on a clean clone of 5af67bd (run
-r36; 20m45s at 3526e23 in run r35). `make known-risks`, `make congestion` and
+machine's 15 cores, with an empty `HOME` on a clean clone of 20c76eb (run
+r37; 13m38s at 5af67bd in run r36). `make known-risks`, `make congestion` and
 `make pictures` measure the plan's known risks on the final layout and draw
 their pictures into `doc/`. `make signoff` builds releases 1.0, 2.0 and 3.0 to GDS
 side by side (8 threads each), writes 1.0's hand-off views, runs the whole
