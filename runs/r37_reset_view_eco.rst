@@ -248,6 +248,14 @@ Liberty arc against x.y.1, SS and FF:
      - 0.02, 0.01
      - 0.70, 0.19
 
+The release path was then run once end to end. With every ``view_*``
+variant and ``build/view`` moved out of the build folder, ``make
+view-release`` (the last step of ``make signoff``) rebuilt all five in
+58m28s with status 0. Every ``--release`` sign-off passed with 31 checks,
+``rebuilt`` against the committed views among them, the scripts passed with
+2.0.2's listed miss only, and all five final netlists were byte-equal to the
+first run's.
+
 What was not run
 ----------------
 

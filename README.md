@@ -58,6 +58,9 @@ signoff/view/release_X.toml --release` ends SIGNOFF PASS with 31 checks for
 all five, after a run with `--record` for each (run r37, on the x.y.1
 databases of run r36). The project's scripts pass on all five final
 databases, with release 2.0's listed clock-tree miss on 2.0.2 as on 2.0.
+`make view-release`, the last step of `make signoff`, then rebuilt all five
+in 58m28s with status 0, the final netlists equal to the first run's byte
+for byte and the views to the committed ones.
 
 ![Release 1.0.2: the 4 new cells and the flop with the changed synchronizer flops and flag (red) and the 12 rerouted nets (orange) (run r37)](runs/r37_view_eco_area_1_0_2.png)
 
@@ -534,8 +537,9 @@ not adopted (runs/r15).
   the bench's clocks never share an edge, so a release that meets a pclk
   edge's setup window, which comes one edge later, is not driven.
 - No `make signoff` has run in one piece with the x.y.1 or x.y.2 releases in
-  it, and `make view-release` has not run from a clean clone. The x.y.2 ECOs
-  started from the x.y.1 databases that run r36 rebuilt.
+  it, and `make view-release` has run in this work's build folder only, not
+  from a clean clone. The x.y.2 ECOs started from the x.y.1 databases that
+  run r36 rebuilt.
 - Release 2.0's own layout keeps its clock-tree miss: 98.6 ps of clk_core
   skew in `shift` at SS against the project's 80 ps (`signoff/pending`,
   `grade-clock-skew-shift`, run r26), because the APB registers take clk_core
